@@ -107,3 +107,15 @@ proc read_built_constraints {} {
   read_constraints
   set_propagated_clock [all_clocks]
 }
+
+# Timing views are written without the SDC's driving cells, because write_timing_model
+# counts the clock port's driver (about 25 ps) into every arc, and the top drives the
+# clock pin from its own tree.
+proc read_view_constraints {} {
+  rename ::set_driving_cell ::sdc_set_driving_cell
+  proc ::set_driving_cell {args} {}
+  set_wire_rc_layers
+  read_built_constraints
+  rename ::set_driving_cell {}
+  rename ::sdc_set_driving_cell ::set_driving_cell
+}

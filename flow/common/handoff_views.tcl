@@ -19,13 +19,7 @@ foreach file $::env(MACRO_LIBS) {
 read_db $::env(ODB)
 read_spef $::env(SPEF)
 
-# without the SDC's driving cells, as in the partitions' views
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
-set_wire_rc_layers
-read_built_constraints
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
+read_view_constraints
 
 write_timing_model -library_name ${level}_$corner $out_dir/${level}_$corner.lib
 if {$corner eq "slow"} {

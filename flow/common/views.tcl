@@ -17,15 +17,7 @@ foreach file [library_files slow] {
 read_db $build_dir/final.odb
 read_spef $build_dir/final.spef
 
-# The view is written without the SDC's driving cells, because write_timing_model would
-# count the clock port's driver (about 25 ps) into every arc, and the top drives the
-# clock pin from its own tree.
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
-set_wire_rc_layers
-read_built_constraints
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
+read_view_constraints
 
 write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib
 
