@@ -314,7 +314,7 @@ Software duties
 Measured figures
 ----------------
 
-The figures below are the ones that a later release run replaces. Unless the run column names another, they come from the release run of release 1.0 (``make signoff`` on a clean clone of commit c4d8091, with the revision B top's sign-off run again at commit 331d2a7), whose record is in the run records (Closure runs, Release run) and in runs/signoff.csv. Timing is at the sign-off corners with 5% derates, and the figures marked as estimates rest on the SRAM's typical-only view (Estimates). Where revision B differs from the base, both are given.
+The figures below are the ones that a later release run replaces. Unless the run column names another, they come from the release run of release 1.0 (``make signoff`` on a clean clone of commit 430e9f1), whose record is in the run records (Closure runs, Release run) and in runs/signoff.csv. Timing is at the sign-off corners with 5% derates, and the figures marked as estimates rest on the SRAM's typical-only view (Estimates). Where revision B differs from the base, both are given.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,8 @@ Closure runs
 
 These runs closed the first full pass's misses by class. Each record gives the cause that
 the reports showed, the fix and the figures before and after. The release run at the end of
-this file is the one that the README's figures come from.
+this file is the one that the README's figures come from, and its figures equal those of the
+first release run before it.
 
 Top clock balance
 -----------------
@@ -468,8 +469,8 @@ signoff/pending. Every other own check passed: floorplan and utilization of ever
 SLVT share, the scan shift simulation of all 12 chains and the four-state reset simulation
 on the RTL and on the final netlists.
 
-Release run
------------
+First release run
+-----------------
 
 One ``make signoff`` on a clean clone of commit c4d8091 with an empty build folder (six
 threads a stage, the bank and the dispatch side by side), started 15:04:49 and ended
@@ -624,3 +625,58 @@ cells, moved and resized none and removed 41, and routed with 0 violations in on
 the revision B bank, SLVT share (bank 8.66%, dispatch 14.12%, top 4.31%, revision B bank
 8.95%), the scan shift simulation of all 12 chains and of the revision B bank's two, and the
 four-state reset simulation on the RTL and on the final netlists.
+
+Release run
+-----------
+
+The first release run left two items open. The revision B top had needed a second make call,
+and a revision B control mutant survived in the top's bench (the replay's row compare
+inverted in u_bank0). The replay run's sweeps ran with one key, which lies in bank 1, so
+bank 0's compare was never seen. Commit 430e9f1 runs the presence, neighbour and other-row
+sweeps in each of the four banks, each with a key, a neighbour in its row and a live entry in
+another row of that bank. Both revisions pass, the replay run now covers 57,738 cycles
+(29,778 before), and revision B replays 16 lookups in it (4 before). Built by hand with the
+compare inverted in one bank's control, the bench failed in every bank, in bank 0 with
+"bank 0 presence sweep: a lookup held back by the update answered from the old row". Commit
+a80049c moves the views' reading of the constraints without driving cells into one
+procedure, and the dispatch's fast view written with it was identical to the first release
+run's.
+
+One ``make signoff`` on a clean clone of commit 430e9f1, with an empty build folder and the
+specification's lock folder in place from the start, ran from 19:36:15 to 21:41:38 (7,523 s,
+six threads a stage). Every configuration passed at the first call, and every own check
+passed. ``signoff run --release`` then passed on each configuration
+(build/signoff_release/NAME), and ``make handoff`` built both revisions' hand-off folders,
+whose check passed ("build/handoff/base complete, 3 levels, 11 files each", and the same for
+revb). The top's hold buffers (scripts/hold_buffers.tcl, as make hold-buffers-top runs it) are 2,419, by interface as
+before, and ``make pictures`` on this run's databases wrote pictures byte for byte equal to
+those in runs/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - make signoff
+     - signoff run --release
+   * - fib_bank
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 29 passed
+   * - fib_dispatch
+     - SIGNOFF PASS, 27 passed
+     - SIGNOFF PASS, 28 passed
+   * - fib_top
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+   * - fib_bank_revb
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+   * - fib_top_revb
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+
+Every figure in the five sign-off reports (build/signoff/NAME/report.json) equals the first
+release run's, apart from the simulator's time, the replayed lookups (16 for 4) and the
+revision B top's control mutants (19 of 20 for 18 of 20). The flat timing summaries of both
+revisions are identical to the first release run's, so the tables of that run above give
+this run's timing, clock and IR figures. The one surviving control mutant in both tops holds
+the reset of u_bank1's input-register valid flop inactive (README, Open items).

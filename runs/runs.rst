@@ -362,7 +362,7 @@ something are listed after the table.
      - 0
      - 6,728
      - 946.5
-   * - release, make signoff at c4d8091
+   * - first release, make signoff at c4d8091
      - fib_bank
      - GDS, sign-off
      - +133.0
@@ -372,7 +372,7 @@ something are listed after the table.
      - 0
      - 15,662
      - 3,142.1
-   * - release, make signoff at c4d8091
+   * - first release, make signoff at c4d8091
      - fib_dispatch
      - GDS, sign-off
      - +48.6
@@ -382,7 +382,7 @@ something are listed after the table.
      - 0
      - 26,417
      - 4,130.6
-   * - release, make signoff at c4d8091
+   * - first release, make signoff at c4d8091
      - fib_top
      - GDS, sign-off
      - +44.2
@@ -392,7 +392,7 @@ something are listed after the table.
      - 0
      - 6,728
      - 946.5
-   * - release, make signoff at c4d8091 (ECO of the routed bank)
+   * - first release, make signoff at c4d8091 (ECO of the routed bank)
      - fib_bank_revb
      - GDS, sign-off
      - +138.4
@@ -402,9 +402,59 @@ something are listed after the table.
      - 0
      - 15,758
      - 3,152.8
-   * - release, make signoff-top-revb at 331d2a7
+   * - first release, make signoff-top-revb at 331d2a7
      - fib_top_revb
      - sign-off on the base top with the revision B bank
+     - +44.2
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 6,728
+     - 946.5
+   * - release, make signoff at 430e9f1
+     - fib_bank
+     - GDS, sign-off
+     - +133.0
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 15,662
+     - 3,142.1
+   * - release, make signoff at 430e9f1
+     - fib_dispatch
+     - GDS, sign-off
+     - +48.6
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 26,417
+     - 4,130.6
+   * - release, make signoff at 430e9f1
+     - fib_top
+     - GDS, sign-off
+     - +44.2
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 6,728
+     - 946.5
+   * - release, make signoff at 430e9f1 (ECO of the routed bank)
+     - fib_bank_revb
+     - GDS, sign-off
+     - +138.4
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 15,758
+     - 3,152.8
+   * - release, make signoff at 430e9f1
+     - fib_top_revb
+     - GDS, sign-off (the base top with the revision B bank)
      - +44.2
      - 0
      - +11.6

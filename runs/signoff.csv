@@ -24,7 +24,7 @@ fib_bank_revb,bench_gap_first_held_offset,-1
 fib_bank_revb,bench_latency_cycles,13
 fib_bank_revb,bench_lookups_per_kcycle,817
 fib_bank_revb,bench_one_bank_lookups_per_kcycle,500
-fib_bank_revb,bench_replayed_lookups,4
+fib_bank_revb,bench_replayed_lookups,16
 fib_bank_revb,bench_unfenced_move_misses,0
 fib_bank_revb,cell_area_um2,3066.23
 fib_bank_revb,core_area_um2,12900.2
@@ -85,7 +85,7 @@ fib_top_revb,bench_gap_first_held_offset,-1
 fib_top_revb,bench_latency_cycles,13
 fib_top_revb,bench_lookups_per_kcycle,817
 fib_top_revb,bench_one_bank_lookups_per_kcycle,500
-fib_top_revb,bench_replayed_lookups,4
+fib_top_revb,bench_replayed_lookups,16
 fib_top_revb,bench_unfenced_move_misses,0
 fib_top_revb,cell_area_um2,923.22
 fib_top_revb,core_area_um2,73853.2

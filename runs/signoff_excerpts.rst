@@ -2,20 +2,15 @@ Sign-off excerpts
 =================
 
 The verdict lines of the release run's sign-off runs (make signoff on a clean clone of commit
-c4d8091), of the revision B top's second sign-off at commit 331d2a7, and the summaries of make
-flat-timing and make flat-timing-revb, copied from their logs. The ``--release`` runs of the five
-configurations on the same build follow.
+430e9f1), the summaries of make flat-timing and make flat-timing-revb, copied from their
+logs, and the ``--release`` runs of the five configurations on the same build.
 
 make signoff, in the order the runs ended::
 
-    SIGNOFF PASS fib_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS fib_bank_revb: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fib_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fib_bank_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS fib_dispatch: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL fib_top_revb (not signed off): 24 passed; failed: power, ir, drc, lvs, levels; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS fib_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-
-make signoff-top-revb at 331d2a7::
-
     SIGNOFF PASS fib_top_revb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Flat timing of the base (build/flat/summary.txt)::

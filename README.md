@@ -11,16 +11,12 @@ four bank partitions. The specification is in doc/ (start at doc/index.rst).
 ## Release 1.0
 
 Release 1.0 is signed off in both revisions at every level. One `make signoff` on an empty
-build folder from a clean clone of commit c4d8091 (8,630 s, six threads a stage) built the
+build folder from a clean clone of commit 430e9f1 (7,523 s, six threads a stage) built the
 base and revision B of every level to GDS, ran the sign-off command on all five
-configurations with `--record`, and ran every one of the project's own checks, which all
-passed. Four configurations passed there. The fifth, fib_top_revb, failed its power, IR, DRC,
-LVS and levels checks, because its make rule did not wait for the copy of the revision B
-bank's GDS among its views. Commit 331d2a7 adds that prerequisite, and on the same build
-`make signoff-top-revb` then gave SIGNOFF PASS and `make flat-timing-revb` passed again.
-`signoff run --release` passed on each configuration. signoff/pending is empty. The flow
-and configurations of release 1.0 are those of commit 331d2a7; the commits after it carry
-the run records and documents. Run record: runs/closure_runs.rst (Release run).
+configurations with `--record`, and ran every one of the project's own checks. All five
+configurations gave SIGNOFF PASS, every own check passed, and `signoff run --release` then
+passed on each configuration. signoff/pending is empty. The commits after 430e9f1 carry the
+run records and documents only. Run record: runs/closure_runs.rst (Release run).
 
 | revision | fib_bank | fib_dispatch | fib_top | differs from the base by |
 |---|---|---|---|---|
@@ -75,7 +71,7 @@ timing of all levels together is the project's own check.
 | scan | chains on every level, one clock each | 12 chains, 26,562 flops, every chain shifts in simulation | the bank's 2 chains shift on the revision B netlist | make scan-shift, scan-shift-bank-revb |
 | reset | no control output unknown after reset | passes on the RTL and the final netlists | not run on revision B, whose patch adds no flop and no reset | make reset-sim reset-sim-netlist |
 | coverage | 90% lines and branches | 100% | 100% (fib_top_revb) | signoff coverage |
-| mutants | 26 of 30, 14 of 20 control | bank 28 of 30 and 20 of 20; dispatch 28 of 30 and 19 of 20; top 30 of 30 and 19 of 20 | bank 28 of 30 and 20 of 20; top 30 of 30 and 18 of 20 | signoff mutants |
+| mutants | 26 of 30, 14 of 20 control | bank 28 of 30 and 20 of 20; dispatch 28 of 30 and 19 of 20; top 30 of 30 and 19 of 20 | bank 28 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | signoff mutants |
 
 Cells per level, sign-off's count (no taps, fill, decap or macros):
 
@@ -105,7 +101,7 @@ for every level (coverage at least 90% of lines and branches), the flow of fib_b
 global placement with its stage checks, the floorplan check on the placed bank, and
 `signoff run --early` on every level.
 
-The whole flow and sign-off are outside CI (2 h 24 min on this machine for both revisions, six
+The whole flow and sign-off are outside CI (2 h 5 min on this machine for both revisions, six
 threads a stage, the bank and the dispatch side by side):
 
 | target | does |
@@ -149,15 +145,6 @@ threads a stage, the bank and the dispatch side by side):
 
 ## Open items and known weaknesses
 
-- The release run's first sign-off of fib_top_revb failed its power, IR, DRC, LVS and levels
-  checks because make had not yet copied the revision B bank's GDS into build/views_revb: the
-  rule named only the bank's LEF and Liberty. Commit 331d2a7 adds every view as a
-  prerequisite, and `make signoff-top-revb` and the revision B own checks were run again at
-  that commit on the same build (runs/closure_runs.rst, Release run).
-- A control mutant of revision B survives in the top's bench: the row compare of the replay
-  inverted in u_bank0 (`read_row == write_row` to `!=`). It only adds replays, whose answers
-  are right, and the replay sweeps, which bound each lookup's latency, run in one bank only.
-  Running the sweeps in every bank is the better test, and it is not written yet.
 - Hold at FF is +11.6 ps at the top, +3.7 ps in the bank (both revisions) and +3.7 ps in
   flat timing inside a bank; a few picoseconds of change can reopen the bank's.
 - The top's hold buffers (2,419) are mostly structural: 878 on scan links between the top's
@@ -175,10 +162,6 @@ threads a stage, the bank and the dispatch side by side):
   exceeds the latest (144.0 ps). Chip integration should take the flat insertion and skew
   from doc/integration.rst instead. The three SPEF files of a level come from one set of
   extraction rules, as the kit has one.
-- The lock check compares the project with the specification's lock folder beside the
-  checkout. The release clone got a link to that folder while the run was going, after the
-  sign-off runs of fib_bank and fib_bank_revb had started, so those two read lock as not
-  applicable. Their `--release` runs compared it and passed.
 - The scan chain report (final_scan_chains.json) escapes brackets in names, which is not
   valid JSON; scripts/scan_shift.py strips them.
 - Flat insertion counts the SDC's driving cell on core_clk (about 25 to 35 ps), as sign-off
