@@ -16,8 +16,6 @@ if {![info exists ::env(ECO_EDIT)] || ![file exists $::env(ECO_EDIT)]} {
   error "eco: ECO_EDIT must name the edit script"
 }
 set edit_file $::env(ECO_EDIT)
-set route_rounds 3
-set antenna_rounds 3
 
 # start database and its parasitics
 read_libraries {slow fast}
@@ -188,73 +186,25 @@ if {[llength $unguided]} {
   eco_failure "[llength $unguided] touched nets have no route guides ([lrange $unguided 0 9])"
 }
 
-# The router can stop on a pin without an access point (DRT-1231), or report one, on a net
-# that the edit did not touch. That net's wire is destroyed as well and the router runs again.
-proc route_eco {report} {
-  file delete $report
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report -verbose 1} message]
-  set text [utl::teeStringEnd]
-  set block [ord::get_db_block]
-  set nets {}
-  foreach line [regexp -all -inline -line {^.*(?:DRT-1231|access point).*$} "$text\n$message"] {
-    foreach {-> inst_name pin_name} [regexp -all -inline {([^\s/()']+)/([^\s/()'.,]+)} $line] {
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-      }
-      if {$inst eq "NULL"} {
-        continue
-      }
-      set iterm [$inst findITerm $pin_name]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        dict set nets [[$iterm getNet] getName] 1
-      }
-    }
-  }
-  if {$failed && ![dict size $nets]} {
-    error "eco: detailed_route failed: $message"
-  }
-  set violations 0
-  if {[file exists $report]} {
-    set channel [open $report]
-    set violations [regexp -all -line {^violation type:} [read $channel]]
-    close $channel
-  }
-  return [list $failed [dict keys $nets] $violations]
-}
-
+# detailed routing, once: a stop on a pin without access (DRT-1231) fails the stage, to be
+# mended by a new edit
 set violations_report $build_dir/reports/eco_violations.rpt
-for {set round 1} {1} {incr round} {
-  lassign [route_eco $violations_report] failed access_nets violations
-  puts "eco: route round $round, [expr {$failed ? "stopped" : "finished"}], $violations violations, [llength $access_nets] nets without pin access"
-  if {![llength $access_nets]} {
-    break
-  }
-  if {$round == $route_rounds} {
-    eco_failure "pins without access after $round routing rounds on [lrange $access_nets 0 9]"
-  }
-  set access_nets [lmap name $access_nets {$block findNet $name}]
-  puts "eco: route round $round, [destroy_wires $access_nets] more wires destroyed ([lmap net $access_nets {$net getName}])"
+file delete $violations_report
+if {[catch {detailed_route -output_drc $violations_report -verbose 1} message]} {
+  eco_failure "detailed_route stopped: $message"
 }
+set violations 0
+if {[file exists $violations_report]} {
+  set channel [open $violations_report]
+  set violations [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+}
+puts "eco: routed with $violations violations"
 
-# The kit's LEFs carry no antenna rules, so the count is zero by construction. The repair
-# is kept for a kit or a LEF that has them.
-for {set round 1} {1} {incr round} {
-  set antennas [check_antennas -report_file $build_dir/reports/eco_antennas.rpt]
-  puts "eco: antenna round $round, $antennas nets over the ratio"
-  if {!$antennas || $round == $antenna_rounds} {
-    break
-  }
-  if {![repair_antennas -iterations 5]} {
-    break
-  }
-  lassign [route_eco $violations_report] failed access_nets violations
-  if {$failed || [llength $access_nets]} {
-    eco_failure "detailed_route after antenna repair stopped on [lrange $access_nets 0 9]"
-  }
-  puts "eco: antenna round $round, routed again with $violations violations"
-}
+# the kit's LEFs carry no antenna rules, so a count other than zero means a changed kit
+set antennas [check_antennas -report_file $build_dir/reports/eco_antennas.rpt]
+puts "eco: $antennas nets over the antenna ratio"
+
 # results
 set open_nets {}
 foreach net [$block getNets] {

@@ -155,8 +155,8 @@ threads a stage, the bank and the dispatch side by side):
 - The revision B ECO's [frozen] table lists the 41 gates that the ECO removes by name. They
   follow from the base bank's database, which the flow repeats exactly at six threads. A
   base bank built otherwise gives other names, and the frozen check then fails visibly.
-- The ECO stage's pin-access retry round and its antenna repair have not run on a real case
-  (the kit has no antenna rules, and no route needed the retry).
+- The ECO stage routes once. A stop on a pin without access (DRT-1231) or a net over the
+  antenna ratio fails the stage, and the edit must then be changed. Neither has occurred.
 - The top's Liberty views in the hand-off (make handoff) are written like the partitions'
   views, and their clock arcs do not describe the top: at FF the earliest arc (252.5 ps)
   exceeds the latest (144.0 ps). Chip integration should take the flat insertion and skew
