@@ -236,6 +236,8 @@ Hand-off views
      - final netlist, without fill and tap cells
    * - LEVEL_slow.lib, LEVEL_typ.lib, LEVEL_fast.lib
      - timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - fib_top_slow_early.lib, fib_top_typ_early.lib, fib_top_fast_early.lib
+     - early timing views of the top at the same corners, for the chip's min analysis
    * - LEVEL_slow.spef, LEVEL_typ.spef, LEVEL_fast.spef
      - parasitics extracted from the final database
    * - LEVEL_func.sdc, LEVEL_shift.sdc
@@ -245,7 +247,109 @@ The kit has one set of extraction rules and no RC corners, so the three SPEF fil
 
 The SRAM (fakeram_256x128) has no layout in the kit. The GDS of the bank and of the top carry it as an empty cell of that name, and the chip must merge the SRAM's own layout before DRC and LVS.
 
-The timing views are written without the SDC's driving cells. The clock tree arcs of the top's views must not be used as the block's insertion delay. In the base views that ``make handoff-base`` wrote, the top's SS view gives 161.6 ps (min) and 198.6 ps (max) on the rising edge of core_clk, well below the flat insertion, and at FF its min arc (252.5 ps) is larger than its max arc (144.0 ps). The chip balances against the flat insertion and skew (Clock entry).
+The timing views are written without the SDC's driving cells, because the parent level drives their clock pins from its own tree. The partitions' views are those of the flow. The top's views are written by write_timing_model from the flat design of the revision: the folder's netlists of the top and of both partitions, every partition copy annotated with its level's SPEF of the view's corner, as flat timing reads them. Each session reads the kit's libraries of its own corner and the SRAM's typical view, and stops when a cell is defined by two libraries. The top's constraints are read with scan_en left free, so that the view carries the functional and the shift paths of every port, each arc the worse of the two.
+
+Each arc of a top view holds the following, for an ideal input slew and without derates or clock uncertainty, which the chip applies itself:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - arc
+     - contents
+   * - setup_rising, hold_rising
+     - the latest and earliest input arrival against the clock edge at the port, over every register that the input reaches
+   * - rising_edge
+     - the clock-to-output, late in fib_top_CORNER.lib and early in fib_top_CORNER_early.lib, tabulated against the net's whole load (the pin capacitance, which holds the output wire, plus the chip's load)
+   * - min_clock_tree_path, max_clock_tree_path
+     - the earliest and latest register clock pin of core_clk and ring_clk
+
+A chip timed with propagated clocks reads the arcs as written. With an ideal clock, OpenSTA takes max_clock_tree_path as the clock's insertion inside the block and subtracts it from the clock-to-output.
+
+write_timing_model gives the late clock-to-output only, and the early arrival at an output lies below it by up to the figure in the column early below late view of the table below. The chip must therefore read the early view of each corner for its min analysis (read_liberty -min in OpenSTA, set_min_library in other timers), or its hold checks at the receivers of the top's outputs are optimistic. The early view is written in the same session as the late one and differs from it only in its library name and in the cell_rise and cell_fall tables of the clock-to-output arcs. For each index point, every output is loaded with that point less its pin capacitance, the parasitics are read again, and the table takes the earliest flat arrival from the clock edge at that load. Index points at or below the pin capacitance cannot be loaded, and no timer reads them alone. They continue the line from the unloaded port to the first index point above it, so that interpolation below that point is exact at the unloaded port. The transition tables are the late view's, because the early slew at an output is at most 3.3% below the late slew. The setup and hold constraints need no early copy, because write_timing_model already takes the hold constraint from the early data path, and it agrees with the flat hold slack (table below).
+
+The late table is the output driver's own table, offset to the flat arrival of the unloaded port, so it leaves out the resistance of the output wire, whereas the early table is measured through that wire. The two agree at the SDC's port load within the tolerance below. At loads far beyond it, an output with a long wire shows an early table above the late one (scan_out[7], 3.9 kohm, by 1.76 ns at 737 fF at SS), so the late view must not be used for such loads.
+
+``make handoff`` compares the late and the early view of every corner with an independent flat timing session of the same files and corner (scripts/check_views.py) and fails when a figure differs beyond the specification's tolerance (Top timing views). The late clock-to-output is compared with the latest flat arrival and the early one with the earliest, each within the same per-output tolerance, and the early table must also repeat the flat early arrival within 0.01 ps at the index points on either side of the port load. The early view must equal the late view in everything else. Every data port is compared except core_rst_n and ring_rst_n, which are asynchronous and bounded only by set_max_delay to their synchronizers, and scan_en, whose paths carry a ten-cycle multicycle that a Liberty view cannot hold. The per-port figures are in the hand-off work folder (views_REVISION/compare_CORNER.csv), and each revision's README.txt carries the summaries. ``make handoff-base`` and ``make handoff-revb`` also check that every file equals its source and that each late and early top view is the one that passed its comparison.
+
+The table gives the largest difference between view and flat timing at each corner over all compared ports, and the insertion of core_clk on its rising edge (earliest to latest register clock pin). The late clock-to-output differences lie at outputs with long, resistive output wires (scan_out[7] has 3.9 kohm), within each port's tolerance. The early clock-to-output differences are the error of interpolating between two index points. The column early below late view is the largest amount by which the flat early arrival lies below the late view, which a chip that read only the late views would miss. The last column is the insertion_max of flat timing on the sign-off layouts (build/flat, build/flat_revb). The figures come from a trial run of ``make handoff`` on the release 1.0 databases, before the release run.
+
+.. list-table:: Top views against flat timing (ps), trial run of make handoff on the release 1.0 databases
+   :header-rows: 1
+   :widths: 8 7 7 7 10 10 10 14 14 8
+
+   * - revision
+     - corner
+     - setup
+     - hold
+     - late clock-to-output
+     - early clock-to-output
+     - early below late view
+     - view insertion
+     - flat insertion
+     - flat timing
+   * - base
+     - SS
+     - 0.002
+     - 0.000
+     - 12.1
+     - 0.45
+     - 29.6
+     - 404.5 to 488.7
+     - 404.5 to 488.7
+     - 486.7
+   * - base
+     - TT
+     - 0.002
+     - 0.000
+     - 12.6
+     - 0.30
+     - 20.0
+     - 308.1 to 379.8
+     - 308.1 to 379.8
+     - 377.9
+   * - base
+     - FF
+     - 0.002
+     - 0.000
+     - 12.9
+     - 0.22
+     - 14.9
+     - 254.1 to 322.2
+     - 254.1 to 322.2
+     - 320.5
+   * - B
+     - SS
+     - 0.002
+     - 0.000
+     - 12.1
+     - 0.45
+     - 29.6
+     - 403.9 to 488.7
+     - 403.9 to 488.7
+     - 486.6
+   * - B
+     - TT
+     - 0.002
+     - 0.000
+     - 12.6
+     - 0.30
+     - 20.0
+     - 307.6 to 379.8
+     - 307.6 to 379.8
+     - 377.9
+   * - B
+     - FF
+     - 0.002
+     - 0.000
+     - 12.9
+     - 0.22
+     - 14.9
+     - 253.7 to 322.2
+     - 253.7 to 322.2
+     - 320.5
+
+The latest register clock pin of the flat design without derates is the figure to balance against, beside the insertion and skew of flat timing (Clock entry), which take the mean of early and late at each register on the sign-off parasitics.
 
 Estimates
 ---------

@@ -11,10 +11,12 @@ REVB_TOP_GDS ?= build/fib_top_revb/final.gds
 
 .PHONY: handoff handoff-base handoff-revb handoff-check-base handoff-check-revb
 
-# handoff_names(level): the files of one level in a revision's folder
+# handoff_names(level): the files of one level in a revision's folder, the top with an early
+# view per corner
 handoff_names = $(1).gds $(1).lef $(1).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) \
+  $(if $(filter fib_top,$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner)_early.lib))
 
 # handoff_copy(target, source)
 define handoff_copy
@@ -42,20 +44,31 @@ $(1)/$(2)_$(5).sdc: $(3) $(1)/$(2)_slow.spef flow/common/handoff_sdc.tcl flow/$(
 	  || { tail -n 30 $(4)/sdc_$(5).log; exit 1; }
 endef
 
-# handoff_top_view(revision, bank view folder, corner): the top's Liberty view on the
-# partitions' views of that revision, one corner a session; the slow session writes the LEF
+STA ?= sta
+VIEW_SCRIPTS := flow/common/view_design.tcl flow/fib_top/fib_top.sdc
+
+# handoff_top_view(revision, corner): the top's late and early Liberty views, written from the
+# flat design of the revision's own netlists and parasitics of that corner, one corner a
+# session, and their comparison against an independent flat session of the same files
 define handoff_top_view
-$(HANDOFF_DIR)/$(1)/fib_top/fib_top_$(3).lib $(if $(filter slow,$(3)),$(HANDOFF_DIR)/$(1)/fib_top/fib_top.lef) &: \
-    build/fib_top/final.odb $(HANDOFF_DIR)/base/fib_top/fib_top_$(3).spef $(2)/fib_bank_$(3).lib \
-    $(VIEW_DIR)/fib_dispatch_$(3).lib flow/common/handoff_views.tcl
-	@mkdir -p $(HANDOFF_DIR)/$(1)/fib_top $(HANDOFF_WORK)/fib_top_$(1)
-	@echo "handoff: fib_top $(3) view of revision $(1)"
-	@LEVEL=fib_top CORNER=$(3) ODB=build/fib_top/final.odb SPEF=$(HANDOFF_DIR)/base/fib_top/fib_top_$(3).spef \
-	  MACRO_LIBS="$(2)/fib_bank_$(3).lib $(VIEW_DIR)/fib_dispatch_$(3).lib" OUT_DIR=$(HANDOFF_DIR)/$(1)/fib_top \
-	  BUILD_DIR=$(HANDOFF_WORK)/fib_top_$(1) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
-	  flow/common/handoff_views.tcl > $(HANDOFF_WORK)/fib_top_$(1)/views_$(3).log 2>&1 \
-	  || { tail -n 30 $(HANDOFF_WORK)/fib_top_$(1)/views_$(3).log; exit 1; }
+$(HANDOFF_DIR)/$(1)/fib_top/fib_top_$(2).lib $(HANDOFF_DIR)/$(1)/fib_top/fib_top_$(2)_early.lib &: \
+    $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(1)/$(level)/$(level).v \
+    $(HANDOFF_DIR)/$(1)/$(level)/$(level)_$(2).spef) flow/common/handoff_views.tcl $(VIEW_SCRIPTS)
+	@mkdir -p $(HANDOFF_WORK)/views_$(1)
+	@echo "handoff: fib_top $(2) view of revision $(1)"
+	@CORNER=$(2) HANDOFF_FOLDER=$(HANDOFF_DIR)/$(1) BUILD_DIR=$(HANDOFF_WORK)/views_$(1)/liberty \
+	  VIEW_LEVELS="$(LEVELS_TOP_FIRST)" OUT=$(HANDOFF_DIR)/$(1)/fib_top/fib_top_$(2).lib $(STA) -no_splash -no_init -threads $(NUM_CORES) -exit \
+	  flow/common/handoff_views.tcl > $(HANDOFF_WORK)/views_$(1)/views_$(2).log 2>&1 \
+	  || { tail -n 30 $(HANDOFF_WORK)/views_$(1)/views_$(2).log; exit 1; }
+	@tail -n 3 $(HANDOFF_WORK)/views_$(1)/views_$(2).log
+
+$(HANDOFF_WORK)/views_$(1)/compare_$(2).txt: $(HANDOFF_DIR)/$(1)/fib_top/fib_top_$(2).lib \
+    $(HANDOFF_DIR)/$(1)/fib_top/fib_top_$(2)_early.lib scripts/check_views.py scripts/check_views.tcl $(VIEW_SCRIPTS)
+	$(PYTHON) scripts/check_views.py --view $$< --early-view $(HANDOFF_DIR)/$(1)/fib_top/fib_top_$(2)_early.lib --folder $(HANDOFF_DIR)/$(1) --revision $(1) --corner $(2) \
+	  --levels $(LEVELS_TOP_FIRST) --work $(HANDOFF_WORK)/views_$(1) --sta $(STA) --threads $(NUM_CORES)
 endef
+
+LEVELS_TOP_FIRST := fib_top $(filter-out fib_top,$(LEVELS))
 
 # base: every level from its own final database
 base_dir := $(HANDOFF_DIR)/base
@@ -69,7 +82,14 @@ $(foreach level,fib_bank fib_dispatch,\
   $(eval $(call handoff_copy,$(base_dir)/$(level)/$(level).lef,$(VIEW_DIR)/$(level).lef)) \
   $(foreach corner,$(HANDOFF_CORNERS),\
     $(eval $(call handoff_copy,$(base_dir)/$(level)/$(level)_$(corner).lib,$(VIEW_DIR)/$(level)_$(corner).lib))))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,base,$(VIEW_DIR),$(corner))))
+$(eval $(call handoff_copy,$(base_dir)/fib_top/fib_top.lef,$(HANDOFF_WORK)/fib_top/fib_top.lef))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,base,$(corner))))
+
+# the top's abstract, from its final database
+$(HANDOFF_WORK)/fib_top/fib_top.lef: build/fib_top/final.odb flow/common/handoff_view_lef.tcl
+	@mkdir -p $(@D)
+	@LEVEL=fib_top ODB=$< OUT=$@ BUILD_DIR=$(@D) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
+	  flow/common/handoff_view_lef.tcl > $(@D)/lef.log 2>&1 || { tail -n 30 $(@D)/lef.log; exit 1; }
 
 # revision B: the bank from the ECO database and its views
 revb_dir := $(HANDOFF_DIR)/revb
@@ -90,15 +110,17 @@ $(foreach name,fib_top.v $(foreach corner,$(HANDOFF_CORNERS),fib_top_$(corner).s
     $(foreach mode,$(HANDOFF_MODES),fib_top_$(mode).sdc),\
   $(eval $(call handoff_copy,$(revb_dir)/fib_top/$(name),$(base_dir)/fib_top/$(name))))
 $(eval $(call handoff_copy,$(revb_dir)/fib_top/fib_top.gds,$(REVB_TOP_GDS)))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,revb,$(REVB_VIEW_DIR),$(corner))))
+$(eval $(call handoff_copy,$(revb_dir)/fib_top/fib_top.lef,$(HANDOFF_WORK)/fib_top/fib_top.lef))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,revb,$(corner))))
 
 # Manifest entries, level:file:kind:source, where kind is copy, extract (from the database),
-# sdc (written from the database in the file's mode) or view (the database with the
-# partitions' views, joined by +). The database and die come first.
-# handoff_entries(level, database, die file, gds, netlist, lef and lib folder or view, view sources)
+# sdc (written from the database in the file's mode) or flat (written from the flat design of
+# the revision's folder). The database and die come first.
+# handoff_entries(level, database, die file, gds, netlist, lef and lib folder, revision folder of a flat view)
 handoff_entries = $(1):database:path:$(2) $(1):die:path:$(3) \
   $(1):$(1).gds:copy:$(4) $(1):$(1).v:copy:$(5) \
-  $(if $(7),$(1):$(1).lef:view:$(2) $(foreach corner,$(HANDOFF_CORNERS),$(1):$(1)_$(corner).lib:view:$(2)+$(subst %,$(corner),$(7))),\
+  $(if $(7),$(1):$(1).lef:copy:$(HANDOFF_WORK)/fib_top/fib_top.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(1):$(1)_$(corner).lib:flat:$(7) $(1):$(1)_$(corner)_early.lib:flat:$(7)),\
     $(1):$(1).lef:copy:$(6)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1):$(1)_$(corner).lib:copy:$(6)/$(1)_$(corner).lib)) \
   $(foreach corner,$(HANDOFF_CORNERS),$(1):$(1)_$(corner).spef:extract:$(2)) \
   $(foreach mode,$(HANDOFF_MODES),$(1):$(1)_$(mode).sdc:sdc:$(2))
@@ -106,25 +128,26 @@ handoff_entries = $(1):database:path:$(2) $(1):die:path:$(3) \
 handoff_entries_base := \
   $(call handoff_entries,fib_bank,build/fib_bank/final.odb,$(HANDOFF_WORK)/fib_bank/die.txt,build/fib_bank/final.gds,build/fib_bank/final.v,$(VIEW_DIR)) \
   $(call handoff_entries,fib_dispatch,build/fib_dispatch/final.odb,$(HANDOFF_WORK)/fib_dispatch/die.txt,build/fib_dispatch/final.gds,build/fib_dispatch/final.v,$(VIEW_DIR)) \
-  $(call handoff_entries,fib_top,build/fib_top/final.odb,$(HANDOFF_WORK)/fib_top/die.txt,build/fib_top/final.gds,build/fib_top/final.v,,$(VIEW_DIR)/fib_bank_%.lib+$(VIEW_DIR)/fib_dispatch_%.lib)
+  $(call handoff_entries,fib_top,build/fib_top/final.odb,$(HANDOFF_WORK)/fib_top/die.txt,build/fib_top/final.gds,build/fib_top/final.v,,$(HANDOFF_DIR)/base)
 handoff_entries_revb := \
   $(call handoff_entries,fib_bank,$(REVB_BANK_BUILD)/final.odb,$(HANDOFF_WORK)/fib_bank_revb/die.txt,$(REVB_VIEW_DIR)/fib_bank.gds,$(REVB_BANK_BUILD)/final.v,$(REVB_VIEW_DIR)) \
   $(call handoff_entries,fib_dispatch,build/fib_dispatch/final.odb,$(HANDOFF_WORK)/fib_dispatch/die.txt,build/fib_dispatch/final.gds,build/fib_dispatch/final.v,$(VIEW_DIR)) \
-  $(call handoff_entries,fib_top,build/fib_top/final.odb,$(HANDOFF_WORK)/fib_top/die.txt,$(REVB_TOP_GDS),build/fib_top/final.v,,$(REVB_VIEW_DIR)/fib_bank_%.lib+$(VIEW_DIR)/fib_dispatch_%.lib)
+  $(call handoff_entries,fib_top,build/fib_top/final.odb,$(HANDOFF_WORK)/fib_top/die.txt,$(REVB_TOP_GDS),build/fib_top/final.v,,$(HANDOFF_DIR)/revb)
 
 handoff_die_revb := $(HANDOFF_WORK)/fib_bank_revb/die.txt $(HANDOFF_WORK)/fib_dispatch/die.txt $(HANDOFF_WORK)/fib_top/die.txt
 
 # handoff_revision(revision, die files)
 define handoff_revision
 $(HANDOFF_DIR)/$(1)/README.txt: $(foreach level,$(LEVELS),$(addprefix $(HANDOFF_DIR)/$(1)/$(level)/,$(call handoff_names,$(level)))) \
-    $(2) scripts/handoff_manifest.py
-	$(PYTHON) scripts/handoff_manifest.py --revision $(1) --out $$@ $(handoff_entries_$(1))
+    $(2) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/views_$(1)/compare_$(corner).txt) scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py --revision $(1) --out $$@ \
+	  $(foreach corner,$(HANDOFF_CORNERS),--comparison $(HANDOFF_WORK)/views_$(1)/compare_$(corner).txt) $(handoff_entries_$(1))
 
 handoff-check-$(1):
-	$(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR)/$(1) --levels $(LEVELS)
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR)/$(1) --revision $(1) --levels $(LEVELS)
 
 handoff-$(1): $(HANDOFF_DIR)/$(1)/README.txt
-	$(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR)/$(1) --levels $(LEVELS)
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR)/$(1) --revision $(1) --levels $(LEVELS)
 endef
 
 $(eval $(call handoff_revision,base,$(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level)/die.txt)))

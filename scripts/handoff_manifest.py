@@ -3,6 +3,8 @@
 
 import argparse
 import datetime
+import hashlib
+import os
 import subprocess
 from collections import defaultdict
 
@@ -17,14 +19,19 @@ Notes
   Each SDC file is one mode, written by the timer from the level's committed constraints on
   the final database with the clocks propagated, so it reads alone with the final netlist.
   Port delays refer to the mean clock arrival of the level's registers (-reference_pin).
-  Paths through the SRAMs rest on the SRAM's typical-only Liberty view, derated by 10%, and
-  are estimates at every corner.
+  Paths through the SRAMs rest on the SRAM's typical-only Liberty view and are estimates
+  at every corner. No Liberty view holds a derate: the views are written with the 5% OCV
+  and the SRAM's 10% derate set aside, so the chip applies its own OCV.
   The SRAM (fakeram_256x128) has no layout in the kit and is an empty cell of that name in
   the bank's and the top's GDS, so the chip merges the SRAM's own layout.
   The Liberty views are written without the SDC's driving cells, because the parent level
-  drives their clock pins from its own tree. The clock tree arcs of the top's views do not
-  give the block's insertion delay (at FF the min arc exceeds the max arc); the insertion
-  and skew to balance against are those of flat timing, in the integration notes.
+  drives their clock pins from its own tree. The top's views are written from the flat
+  design, this folder's netlists of every level with the parasitics of the view's corner,
+  and each is compared with an independent flat timing session of the same files (View
+  comparison below). The clock-to-output arcs of fib_top_CORNER.lib give the late arrival
+  and those of fib_top_CORNER_early.lib the early arrival, which is otherwise the same view.
+  The chip reads the early view for its min analysis (read_liberty -min in OpenSTA,
+  set_min_library elsewhere).
 """
 
 
@@ -43,21 +50,36 @@ def describe(level, name, kind, source):
     if kind == "sdc":
         mode = name[len(level) + 1:-len(".sdc")]
         return f"written from {parts[0]}, flow/{level}/{level}.sdc in mode {mode}"
-    if len(parts) == 1:
-        return f"written from {parts[0]}"
-    return f"written from {parts[0]} with {' and '.join(parts[1:])}"
+    if kind == "flat":
+        corner = name[len(level) + 1:-len(".lib")]
+        side = "late"
+        if corner.endswith("_early"):
+            corner, side = corner[:-len("_early")], "early"
+        return f"{side} view, written from the flat design of {parts[0]}, every level's netlist and {corner} parasitics"
+    raise SystemExit(f"manifest: unknown kind {kind} of {level}/{name}")
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("entries", nargs="+", help="level:file:kind:source, kind being path, copy, extract, sdc or view")
+    parser.add_argument("entries", nargs="+", help="level:file:kind:source, kind being path, copy, extract, sdc or flat")
     parser.add_argument("--revision", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--comparison", action="append", default=[], help="a top view's comparison summary")
     args = parser.parse_args()
 
     databases = {}
     dies = {}
     files = defaultdict(list)
+    checksums = []
+    folder = os.path.dirname(args.out)
     for entry in args.entries:
         level, name, kind, source = entry.split(":", 3)
         if name == "database":
@@ -69,6 +91,10 @@ def main():
             dies[level] = (x1 - x0, y1 - y0)
         else:
             files[level].append((name, describe(level, name, kind, source)))
+            line = f"  {level}/{name}  {sha256(os.path.join(folder, level, name))}"
+            if kind == "copy":
+                line += f"  copy of {source}"
+            checksums.append(line)
 
     stamp = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     lines = [f"Lobaye-FIB hand-off views, revision {args.revision}",
@@ -81,9 +107,18 @@ def main():
                   f"  die       {width:.3f} x {height:.3f} um"]
         name_width = max(len(name) for name, _ in files[level]) + 2
         for name, source in sorted(files[level]):
-            corner = next((text for key, text in CORNERS.items() if name.endswith(f"_{key}.lib")), "")
+            corner = next((text for key, text in CORNERS.items()
+                           if name.endswith(f"_{key}.lib") or name.endswith(f"_{key}_early.lib")), "")
             lines.append(f"  {name:<{name_width}}{source}" + (f" ({corner})" if corner else ""))
         lines.append("")
+    lines += ["Checksums (sha256)"] + checksums + [""]
+    lines.append("View comparison")
+    for path in args.comparison:
+        with open(path) as summary:
+            text = summary.read().splitlines()
+        lines.append(f"  {path}")
+        lines += [f"    {line}" for line in text if not line.startswith("FAIL ")]
+    lines.append("")
     lines.append(NOTES)
     with open(args.out, "w") as manifest:
         manifest.write("\n".join(lines))
