@@ -51,6 +51,7 @@ signoff:
 -include mk/eco.mk
 -include mk/revb.mk
 -include mk/handoff.mk
+-include mk/stackir.mk
 
 clean:
 	rm -rf build/*

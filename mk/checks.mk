@@ -2,7 +2,7 @@
 # names every one that failed.
 OWN_CHECKS := floorplan-bank floorplan-dispatch floorplan-top slvt-bank slvt-dispatch slvt-top \
   scan-shift reset-sim reset-sim-netlist flat-timing \
-  floorplan-bank-revb slvt-bank-revb scan-shift-bank-revb flat-timing-revb
+  floorplan-bank-revb slvt-bank-revb scan-shift-bank-revb flat-timing-revb stack-ir stack-ir-revb
 
 .PHONY: own-checks signoff-bank signoff-dispatch signoff-top floorplan-bank-revb slvt-bank-revb \
   $(foreach level,bank dispatch top,floorplan-$(level) slvt-$(level))

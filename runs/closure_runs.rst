@@ -680,3 +680,106 @@ revision B top's control mutants (19 of 20 for 18 of 20). The flat timing summar
 revisions are identical to the first release run's, so the tables of that run above give
 this run's timing, clock and IR figures. The one surviving control mutant in both tops holds
 the reset of u_bank1's input-register valid flop inactive (README, Open items).
+
+Top grid and the stack
+----------------------
+
+Sign-off's per-level IR check of the top draws each partition pin's current at the middle of
+the pin. The top's M7 pitch had been chosen so that a VDD strap lies over each bank middle,
+and the passing figure (1.54% VDD, 1.51% VSS) rested on that placement. A bank draws its
+current along the whole of its M6 pins, from its cells and SRAMs. scripts/stack_ir.py (make
+stack-ir, make stack-ir-revb) therefore solves the whole stack in OpenROAD's grid solver. It
+copies every partition's supply wires, vias and cells into the top's database at the
+partition's place and orientation, feeds each rail from the bump list only, gives each cell
+its level's workload power (build/signoff/NAME/power/instances.tsv) and each SRAM 6 mW, and
+takes the kit's resistances (the platform's per-length resistance times the layer's minimum
+width, 1.268 ohm per square on M1 to 0.401 on M7, and M7's value on M8 and M9). It splits
+each worst drop at the V6 landing nearest to it, which a zero-current probe cell reads. On
+the release run's databases (rel4, commit 430e9f1):
+
+.. code-block:: text
+
+    VDD: worst drop 5.302 mV (0.757% of 0.7 V, limit 3.0%) pass
+      at (69.417, 155.382) M1 u_bank1/clkbuf_sram_tap_key_upper1.u_macro in u_bank1
+      top's grid 0.790 mV to the landing at (69.840 156.375), partition's grid 4.512 mV
+    VSS: worst drop 4.730 mV (0.676% of 0.7 V, limit 3.0%) pass
+      at (265.302, 78.324) M1 u_bank2/clkbuf_0_core_clk in u_bank2
+      top's grid 0.477 mV to the landing at (265.488 79.377), partition's grid 4.253 mV
+
+Revision B differs by at most 0.011 mV. With the top's V6 arrays left out (--drop-layer-vias
+V6) the analysis failed as it should, on "VDD is not connected". Each run took about 3.5
+minutes and 3.5 GB.
+
+Grid attempts were then made as what-if databases by scripts/grid_variant.tcl, which
+replaces the top's M7 (and, where asked, M8) straps and their via arrays on the routed top
+and checks that every partition still lands on both rails. Signal wires are ignored, so these
+databases serve the analysis only. Currents are the sum through each cut layer and the
+largest current in one segment of a layer, in mA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD / VSS (%)
+     - top's part (mV)
+     - V6 sum
+     - M7 largest
+     - M8 largest
+     - M9 largest
+     - per-level check (%)
+   * - release: M7 pairs every 4.091 um, M8 every 5 um
+     - 0.757 / 0.676
+     - 0.8 / 0.5
+     - 199.3 / 199.9
+     - 0.42 / 0.40
+     - 0.75 / 0.71
+     - 0.87 / 1.10
+     - 1.54 / 1.51
+   * - M7 pairs every 4.009 um, regular
+     - 0.767 / 0.676
+     - 0.8 / 0.6
+     - 199.0 / 199.7
+     - 0.42 / 0.31
+     - 0.70 / 0.77
+     - 0.90 / 1.14
+     - not run (1.97 / 2.09 with M7 every 4 um per rail, grid-only analysis above)
+   * - M7 0.544 um every 8 um per rail
+     - 0.812 / 0.729
+     - 1.2 / 0.9
+     - 198.4 / 198.9
+     - 0.59 / 0.49
+     - 0.97 / 0.79
+     - 1.02 / 1.16
+     - not run (4.44 VDD with the first grid's M8 of 1.6 um every 8 um, first routed top)
+   * - M7 every 12 um per rail
+     - 0.871 / 0.805
+     - 2.5 / 1.3
+     - 198.3 / 198.7
+     - 0.75 / 0.66
+     - 1.08 / 0.83
+     - 1.11 / 1.22
+     - not run
+   * - M8 every 10 um per rail
+     - 0.795 / 0.800
+     - 1.1 / 3.8
+     - 200.7 / 202.4
+     - 0.53 / 0.61
+     - 1.04 / 1.40
+     - 0.73 / 1.05
+     - not run
+   * - M7 every 12 um and M8 every 10 um
+     - 0.932 / 0.973
+     - 2.9 / 4.5
+     - 199.3 / 200.1
+     - 1.04 / 1.01
+     - 1.36 / 1.48
+     - 0.91 / 1.29
+     - not run
+
+Every grid stays well inside 3%. The drop in the top's grid is worst at the die edges beyond
+the last bump row and column (the banks reach 38 um above the last VDD row and 31 um east of
+the last VSS column), and it grows with the M8 pitch much more than with the M7 pitch. The
+grid of the release stays as it is. Its M8 is set by those edge runs, and its M7 pairs over
+the bank middles are kept only because the per-level check, with its point currents, needs
+them (specification, Power). The 8 um grid with the first grid's own M8 (1.6 um every 8 um)
+was not run here.
