@@ -147,3 +147,21 @@ The status column gives what exists now. A status of planned means that the cove
      - Only one update in flight in a bank, the next one issuing at n+3 at the earliest.
      - bench test=gap (two updates on one row), protocol model bank_base
      - passes
+   * - H1
+     - The top's hand-off Liberty views were written on the top's own netlist with the partitions' views, and every session also read the base partitions' SS views. A partition could link to the wrong view, and the views showed it: at FF the top's min clock arc (252.5 ps) exceeded its max (144.0 ps), and at SS the arcs gave 161.6 to 198.6 ps against a flat insertion of 486.7 ps. A chip timed from them closes the engine's ports against the wrong clock.
+     - serious
+     - The top's views are written from the flat design (every level's netlist and parasitics), one corner a session, with only that corner's kit libraries, and a cell defined by two libraries stops the session. An early view per corner carries the early clock-to-output for hold at the chip's receivers. make handoff compares every port of every view with flat timing of the same revision and corner (Top timing views), and its check compares each file's content with its source.
+     - make handoff (view comparison, hand-off check)
+     - planned
+   * - H2
+     - The top's M7 pitch was derived from the bank middles so that a VDD strap lies where sign-off's per-level IR check draws each partition pin's current. The passing top IR figure (1.54%) rested on where the check places that current, not on the grid, because a real bank draws its current along its whole supply pins.
+     - moderate
+     - A static IR analysis of the whole stack (every partition's grid and cells in place, fed from the bumps) sizes the top's M7 and M8 from the partitions' current density (Power). The bank-middle alignment stays only for the per-level check, and both figures are given side by side.
+     - make stack-ir, make stack-ir-revb (own checks)
+     - planned
+   * - H3
+     - The ECO stage's pin-access retry and its antenna repair had never run on a case.
+     - minor
+     - Both branches are taken out. The stage routes once and fails on a stop or on an antenna violation. The revision B ECO gave the same DEF and netlist without them.
+     - sign-off run of fib_bank_revb
+     - planned

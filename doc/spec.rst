@@ -862,26 +862,67 @@ Power
 
 Static IR drop is limited to 3% per rail, shared as 2.0% at the top and 1.0% in each partition, because the drops of the levels add. The top carries its grid on M8 and M9 and joins the partitions' M6 straps through M7. The partitions route on M1 to M6 and bring their supply pins out on M6. Each rail is fed on M9 from a bump array at a 40 um pitch, with the VSS bumps offset from the VDD bumps by 20 um. Each SRAM draws 6 mW, so the 20 SRAMs draw 120 mW.
 
-A bank draws about 67 mA from each rail through eight M6 supply pins, about 8.4 mA each, and sign-off draws each pin's current at the middle of the pin. With M7 straps of 0.544 um every 8 um per rail, that current crowded into the nearest crossing, 1.5 um of the 0.288 um pin away, and the top read 4.44% on VDD. The top's grid is therefore sized as follows.
+The top's grid is sized from the partitions' current density. At the workload power with each SRAM at 6 mW, a bank draws 47.05 mA from each rail over its 13,562 um2 (3.47e-6 A/um2), the dispatch 7.21 mA over 8,336 um2 (8.6e-7 A/um2), and the top's own cells 1.9 mA. A bank brings each rail out on M6 pins every 10.8 um of its height, and the current enters the top's grid through the V6 arrays where M7 crosses those pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 45 40
+   :widths: 12 38 50
 
    * - layer
      - straps
      - reason
    * - M7
      - 0.544 um, a VDD and a VSS strap 0.1 um apart in pairs every 4.091 um
-     - the pitch is the distance between the bank middles over 49, so that a VDD strap covers the middle of every bank and its VSS strap stands about 0.2 um away, and no strap stands within 0.9 um of a partition's edge beside a channel. M7 keeps 73% of its tracks over the partitions for the top's signals.
+     - A strap at pitch p carries about J x p x 10.8 um between two crossings of its rail's M8, 0.15 mA at this pitch, and drops about 0.3 mV on the way to M8. At 12 um per rail it would carry 0.45 mA and drop 0.8 mV, and the bank's M6 pins another 0.9 mV. The pitch is the distance between the bank middles over 49, so that a VDD strap covers the middle of every bank with its VSS strap about 0.2 um away, and no strap stands within 0.9 um of a partition's edge beside a channel. M7 keeps 73% of its tracks over the partitions for the top's signals.
    * - M8
      - 2.0 um (the layer's widest), every 5 um per rail
-     - M8 and M9 carry no signals
+     - A strap gathers about J x p x 40 um for each M9 group, 0.7 mA at this pitch, over the 30 um between groups, and the bank edges reach 30.7 um beyond the last VSS bump column and 38 um beyond the last VDD bump row. At 5 um that run drops about 1.6 mV, at 10 um twice that. M8 and M9 carry no signals.
    * - M9
      - 1.6 um, groups of three under each bump column
      - the bumps' feed points stand on them
+
+The drop of the whole stack is found by the project's stack analysis (make stack-ir, make stack-ir-revb). It places every partition's own grid and cells where the partition sits, feeds each rail from the bumps only, draws each level's workload power at each cell and 6 mW at each SRAM, and takes the kit's resistances. It must stay within the requirements' 3% per rail. On the release grid it gives 0.757% on VDD and 0.676% on VSS, of which the top's grid carries 0.8 mV and 0.5 mV at the worst points. Lighter grids were tried as what-if databases (Closure runs, Top grid and the stack), and even M7 every 12 um with M8 every 10 um per rail stayed under 1% on both rails, so the stack alone would allow a much lighter M7.
+
+Sign-off's per-level check of the top draws each partition pin's current at the middle of the pin, not along it, and its 2.0% limit is what sets M7. With that point current the release grid reads 1.54% on VDD and 1.51% on VSS. A grid-only analysis with the same point currents read 1.97% and 2.09% with M7 every 4 um per rail on a pitch aligned to nothing, and the first routed top (M7 every 8 um and M8 1.6 um every 8 um per rail) read 4.44% on VDD in sign-off (Closure runs, Top static IR drop). The stack analysis gives 0.757% and 0.676% on the release grid, 0.767% and 0.676% on the same pairs at a regular 4.009 um pitch, and 0.812% and 0.729% with M7 every 8 um per rail. The pairs and the VDD strap over each bank middle are therefore kept for the per-level check only.
 
 Threshold voltage
 -----------------
 
 At every level SLVT cells are at most 25% of the cells. LVT is the primary flavour and is used for the flops and the clock buffers. RVT and SLVT are allowed elsewhere.
+
+Top timing views
+----------------
+
+The top's Liberty views are written by write_timing_model from the flat design, that is the top's netlist and both partitions' netlists, with every partition copy annotated with its own SPEF of the view's corner. A view then holds at each port what the chip sees there, the partitions' clock trees and port paths included, which a view built on the partitions' own views cannot hold. A late and an early view are written for each corner, one corner a session.
+
+Each view is compared with an independent flat session that times the same annotated design with the same delay calculation, so their setup, hold and insertion figures can differ only by rounding. The view prints 1e-5 ps and the measurement 1e-4 ps, and both add single-precision delays (a relative error of 6e-8, under 1e-3 ps over a 1 ns path). The tolerance on setup, hold and insertion is therefore 0.01 ps.
+
+The view's clock-to-output is exact at the output wire's own load. Its load term is the driver's lumped table, while a load X at the far end of a wire of resistance R adds up to R x X (the Elmore increment) to the flat arrival. The tolerance of each output is R x X plus 1.0 ps, with R the sum of the output net's resistors in the top's SPEF and X the constraints' load (5 fF, and 10 fF on upd_ready). The 1.0 ps covers the interpolation between the table's index points, which was at most 0.45 ps when measured on flat timing at the two index points around each output's load. The late view is held to the latest flat arrival and the early view to the earliest, each within that tolerance. The early table is measured at its index points, so it must also repeat the flat early arrival there within 0.01 ps.
+
+Sign-off targets
+----------------
+
+Every level and revision passes the sign-off command at the limits in signoff/NAME.limits.toml, which are the specification's limits. Besides the budgets given in the sections above, they require the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - target
+   * - setup and hold
+     - no negative slack in func and shift, at SS, TT and FF, with extracted parasitics and 5% OCV
+   * - slew, capacitance and fanout
+     - no violation
+   * - DRC and LVS
+     - clean, with no class of error beyond a stock block's
+   * - equivalence
+     - the final netlist equal to the RTL
+   * - testbench coverage
+     - at least 90% of lines and of branches
+   * - mutants
+     - at least 26 of 30 killed, and 14 of 20 control mutants
+   * - scan
+     - chains on every level, each in one clock domain, shifting in simulation
+   * - reset
+     - no control output unknown after reset in a four-state simulation
