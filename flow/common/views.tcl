@@ -14,6 +14,22 @@ foreach file [library_files slow] {
   }
   read_liberty $file
 }
+
+# a cell defined twice would link to whichever library came last
+set owners {}
+set libraries [sta::liberty_library_iterator]
+while {[$libraries has_next]} {
+  set library [$libraries next]
+  foreach cell [$library find_liberty_cells_matching * 0 0] {
+    dict lappend owners [get_name $cell] [$library name]
+  }
+}
+$libraries finish
+set twice [dict filter $owners script {cell names} {expr {[llength $names] > 1}}]
+if {[dict size $twice]} {
+  error "views: [dict size $twice] cells defined by two libraries, first [lrange $twice 0 3]"
+}
+
 read_db $build_dir/final.odb
 read_spef $build_dir/final.spef
 
