@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, and the rows S1 to S5 come from a second review. The rows M1 to M3 are counterexamples found by the protocol models (Protocol models, Runs) that no review row already held. Each finding below is a case that fails under the plan as it stood, with the fix that the specification now carries. Bench runs are named by their test argument.
 
-The status column gives what exists now. A status of planned means that the covering run does not exist yet. The release run is the ``make signoff`` of commit 430e9f1 on an empty build folder, recorded in the run records (Closure runs, Release run). The testbench, coverage and mutant results come from the sign-off runs of that release run, in which the base top's bench passed 15 of 15 items, coverage reached 100% of lines and branches, and 30 of 30 mutants and 19 of 20 control mutants were killed. The surviving control mutant holds the reset of a bank's input-register valid flop inactive. In the revision B top's run the bench passed 16 of 16 items, coverage reached 100%, and 30 of 30 mutants and 19 of 20 control mutants were killed, the survivor being the same reset mutant. An earlier run left a second survivor, the replay's row compare inverted in u_bank0, because the replay sweeps then ran in one bank only. They now run in every bank, and that mutant fails the bank 0 presence sweep.
+The status column gives what exists now. A status of planned means that the covering run does not exist yet. The release run is the release 1.1 run of commit c03e6f4 on an empty build folder, recorded in the run records (Closure runs, Release 1.1 run). Its sign-off figures equal those of release 1.0 (commit 430e9f1). The testbench, coverage and mutant results come from the sign-off runs of that release run, in which the base top's bench passed 15 of 15 items, coverage reached 100% of lines and branches, and 30 of 30 mutants and 19 of 20 control mutants were killed. The surviving control mutant holds the reset of a bank's input-register valid flop inactive. In the revision B top's run the bench passed 16 of 16 items, coverage reached 100%, and 30 of 30 mutants and 19 of 20 control mutants were killed, the survivor being the same reset mutant. An earlier run left a second survivor, the replay's row compare inverted in u_bank0, because the replay sweeps then ran in one bank only. They now run in every bank, and that mutant fails the bank 0 presence sweep.
 
 .. list-table::
    :header-rows: 1
@@ -152,16 +152,16 @@ The status column gives what exists now. A status of planned means that the cove
      - serious
      - The top's views are written from the flat design (every level's netlist and parasitics), one corner a session, with only that corner's kit libraries, and a cell defined by two libraries stops the session. An early view per corner carries the early clock-to-output for hold at the chip's receivers. make handoff compares every port of every view with flat timing of the same revision and corner (Top timing views), and its check compares each file's content with its source.
      - make handoff (view comparison, hand-off check)
-     - planned
+     - passes: setup 0.002 ps, hold 0.000 ps, insertion 0.000 ps, early clock-to-output 0.45 ps at most, late within each output's tolerance, both revisions (release 1.1 run)
    * - H2
      - The top's M7 pitch was derived from the bank middles so that a VDD strap lies where sign-off's per-level IR check draws each partition pin's current. The passing top IR figure (1.54%) rested on where the check places that current, not on the grid, because a real bank draws its current along its whole supply pins.
      - moderate
      - A static IR analysis of the whole stack (every partition's grid and cells in place, fed from the bumps) sizes the top's M7 and M8 from the partitions' current density (Power). The bank-middle alignment stays only for the per-level check, and both figures are given side by side.
      - make stack-ir, make stack-ir-revb (own checks)
-     - planned
+     - passes: 0.757% VDD and 0.676% VSS against 3% (revision B 0.757% and 0.674%), per-level 1.54% and 1.51% (release 1.1 run)
    * - H3
      - The ECO stage's pin-access retry and its antenna repair had never run on a case.
      - minor
      - Both branches are taken out. The stage routes once and fails on a stop or on an antenna violation. The revision B ECO gave the same DEF and netlist without them.
      - sign-off run of fib_bank_revb
-     - planned
+     - passes (release 1.1 run, 137 added, 41 removed, no router violation)

@@ -129,7 +129,7 @@ The chip feeds each rail of the block on M9 from a bump array at a 40 um pitch, 
 
 Each bump feeds the three M9 straps of its rail under its pad, and sign-off draws each bump's current at nine points 5 um apart (signoff/fib_top.bumps.toml, written by flow/fib_top/bumps.py for the frozen die). The block carries its grid on M7 to M9 and joins the partitions' M6 supply pins through M7. M7 holds VDD and VSS straps in pairs every 4.091 um, with a VDD strap over the middle of every bank, M8 carries 2.0 um straps every 5 um per rail and M9 carries 1.6 um straps in groups of three under each bump column (specification, Power).
 
-The static IR-drop limit of 3% per rail is shared as 2.0% at the top and 1.0% in each partition, because the drops of the levels add. Each of the 20 SRAMs is taken at 6 mW. The measured drops and powers are in Measured figures.
+The static IR-drop limit of 3% per rail is shared as 2.0% at the top and 1.0% in each partition, because the drops of the levels add. Each of the 20 SRAMs is taken at 6 mW. Sign-off checks each level on its own and draws a partition's current at the middle of each of its supply pins. The stack analysis (make stack-ir) solves the whole block at once, with every partition's grid and cells in place, and is the figure that the chip's own analysis of the block should be compared with. The measured drops and powers are in Measured figures.
 
 Resets
 ------
@@ -272,9 +272,9 @@ The late table is the output driver's own table, offset to the flat arrival of t
 
 ``make handoff`` compares the late and the early view of every corner with an independent flat timing session of the same files and corner (scripts/check_views.py) and fails when a figure differs beyond the specification's tolerance (Top timing views). The late clock-to-output is compared with the latest flat arrival and the early one with the earliest, each within the same per-output tolerance, and the early table must also repeat the flat early arrival within 0.01 ps at the index points on either side of the port load. The early view must equal the late view in everything else. Every data port is compared except core_rst_n and ring_rst_n, which are asynchronous and bounded only by set_max_delay to their synchronizers, and scan_en, whose paths carry a ten-cycle multicycle that a Liberty view cannot hold. The per-port figures are in the hand-off work folder (views_REVISION/compare_CORNER.csv), and each revision's README.txt carries the summaries. ``make handoff-base`` and ``make handoff-revb`` also check that every file equals its source and that each late and early top view is the one that passed its comparison.
 
-The table gives the largest difference between view and flat timing at each corner over all compared ports, and the insertion of core_clk on its rising edge (earliest to latest register clock pin). The late clock-to-output differences lie at outputs with long, resistive output wires (scan_out[7] has 3.9 kohm), within each port's tolerance. The early clock-to-output differences are the error of interpolating between two index points. The column early below late view is the largest amount by which the flat early arrival lies below the late view, which a chip that read only the late views would miss. The last column is the insertion_max of flat timing on the sign-off layouts (build/flat, build/flat_revb). The figures come from a trial run of ``make handoff`` on the release 1.0 databases, before the release run.
+The table gives the largest difference between view and flat timing at each corner over all compared ports, and the insertion of core_clk on its rising edge (earliest to latest register clock pin). The late clock-to-output differences lie at outputs with long, resistive output wires (scan_out[7] has 3.9 kohm), within each port's tolerance. The early clock-to-output differences are the error of interpolating between two index points. The column early below late view is the largest amount by which the flat early arrival lies below the late view, which a chip that read only the late views would miss. The last column is the insertion_max of flat timing on the sign-off layouts (build/flat, build/flat_revb). The figures come from ``make handoff`` of the release 1.1 run (commit c03e6f4), and a trial run on the release 1.0 databases gave the same.
 
-.. list-table:: Top views against flat timing (ps), trial run of make handoff on the release 1.0 databases
+.. list-table:: Top views against flat timing (ps), make handoff of the release 1.1 run
    :header-rows: 1
    :widths: 8 7 7 7 10 10 10 14 14 8
 
@@ -418,7 +418,7 @@ Software duties
 Measured figures
 ----------------
 
-The figures below are the ones that a later release run replaces. Unless the run column names another, they come from the release run of release 1.0 (``make signoff`` on a clean clone of commit 430e9f1), whose record is in the run records (Closure runs, Release run) and in runs/signoff.csv. Timing is at the sign-off corners with 5% derates, and the figures marked as estimates rest on the SRAM's typical-only view (Estimates). Where revision B differs from the base, both are given.
+The figures below are the ones that a later release run replaces. Unless the run column names another, they come from the release 1.1 run (a clean clone of commit c03e6f4 on an empty build folder), whose record is in the run records (Closure runs, Release 1.1 run) and in runs/signoff.csv. Every sign-off figure of that run equals release 1.0's. Timing is at the sign-off corners with 5% derates, and the figures marked as estimates rest on the SRAM's typical-only view (Estimates). Where revision B differs from the base, both are given.
 
 .. list-table::
    :header-rows: 1
@@ -480,6 +480,14 @@ The figures below are the ones that a later release run replaces. Unless the run
      - 2% top, 1% partition
      - top 1.54% (VDD) and 1.51% (VSS), bank 0.57%, dispatch 0.22%, the same in revision B, estimate
      - release sign-off runs
+   * - static IR drop of the whole stack
+     - 3%
+     - 0.757% (VDD) and 0.676% (VSS), of which 0.79 and 0.48 mV in the top's grid; revision B 0.757% and 0.674%, estimate
+     - release, make stack-ir and stack-ir-revb
+   * - top views against flat timing
+     - Top timing views
+     - setup 0.002 ps, hold 0.000 ps, insertion 0.000 ps, late clock-to-output 12.9 ps at most (scan_out[7]), early 0.45 ps at most, both revisions
+     - release, make handoff
    * - power, workload
      -
      - 194.7 mW for the block (revision B 194.8 mW), of which 47.1 mW a bank and 5.0 mW the dispatch, estimate

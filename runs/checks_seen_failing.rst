@@ -73,3 +73,24 @@ scratch copy that is not committed. What was changed and what the check printed:
    * - scripts/eco_cones.py (revision B edit)
      - the base bank's synthesized netlist given as the revision
      - "eco_cones: no register changes its next-state function", exit 1
+   * - stack IR analysis (scripts/stack_ir.py)
+     - the top's V6 arrays left out (--drop-layer-vias V6), on the release 1.0 databases
+     - ``stack_ir: VDD is not connected, 1000 unconnected shapes reported`` and ``stack_ir: FAIL openroad stopped (exit 1)``; make stops
+   * - grid what-if (scripts/grid_variant.tcl)
+     - M7 every 400 um, its only pair in a channel
+     - ``grid_variant: u_bank0 VDD V6 arrays on its pins 0`` and ``[ERROR PSM-0069] Check connectivity failed on VDD.``; no database written
+   * - top view comparison (scripts/check_views.py)
+     - the FF view given as the SS view; the same with its nom_voltage edited to 0.63 V
+     - ``is at 0.77 V, not the slow corner's 0.63 V``; then ``FAIL core_clk insertion_max core_clk rise: view 322.16 ps, flat 488.65 ps, tolerance 0.01 ps`` and setup, hold and clock-to-output faults
+   * - top view comparison
+     - the base SS view compared against revision B
+     - ``FAIL core_clk insertion_min core_clk rise: view 404.51 ps, flat 403.91 ps, tolerance 0.01 ps`` and setup faults
+   * - top view comparison
+     - the late view given as the early view, renamed
+     - ``FAIL req_ready clock_out_min core_clk fall: view 611.77 ps, flat 591.20 ps, tolerance 6.28 ps`` and index-point faults
+   * - hand-off check (scripts/check_handoff.py)
+     - the revision B bank's SS view copied into the base folder; the base top's SS view copied into the revision B folder; a comparison summary removed; the early view overwritten by the late one
+     - ``differs from its source build/views/fib_bank_slow.lib``; ``is not the view that ... compare_slow.txt compared``; ``no comparison with flat timing``; the library-name and hash faults
+   * - partition views (flow/common/views.tcl)
+     - a renamed copy of the SRAM's library read beside the kit's
+     - ``views: 1 cells defined by two libraries, first fakeram_256x128 {fakeram_256x128 fakeram_256x128_copy}``

@@ -783,3 +783,102 @@ grid of the release stays as it is. Its M8 is set by those edge runs, and its M7
 the bank middles are kept only because the per-level check, with its point currents, needs
 them (specification, Power). The 8 um grid with the first grid's own M8 (1.6 um every 8 um)
 was not run here.
+
+Release 1.1 run
+---------------
+
+Release 1.1 writes the top's hand-off views from the flat design, compares them with flat
+timing in make handoff, adds the stack IR analysis to the own checks and takes the ECO
+stage's untested branches out (README, Release 1.1). The layouts were not to change, and
+the revision B ECO rerun with the new stage gave a DEF and netlist identical to release
+1.0's before the run.
+
+``make signoff`` ran on a clean clone of commit c03e6f4 with an empty build folder and the
+specification's lock folder in place, from 03:28:45. The first call stopped the top at its
+synthesis: the kit flow's make, called by flow/common/synth.sh, ended right after its
+canonicalization step had finished, and the log holds no message of its own from it. The
+partitions built and signed off meanwhile (fib_bank, fib_bank_revb and fib_dispatch PASS).
+The own checks then asked for the top, and its synthesis passed in that same call, so the
+failure did not repeat. The call was stopped at 05:19:47 once the top's final database was
+written, and ``make signoff-top signoff-top-revb``, the remaining targets of ``make
+signoff``, ran on the same build from 05:19:58 to 05:45:55. Both tops passed. ``make
+own-checks handoff`` followed on the same build. The cause of the first synthesis stop was
+not found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - sign-off, with --record
+     - signoff run --release
+   * - fib_bank
+     - SIGNOFF PASS, 28 passed (first call)
+     - SIGNOFF PASS, 29 passed
+   * - fib_dispatch
+     - SIGNOFF PASS, 27 passed (first call)
+     - SIGNOFF PASS, 28 passed
+   * - fib_top
+     - SIGNOFF PASS, 29 passed (make signoff-top)
+     - SIGNOFF PASS, 30 passed
+   * - fib_bank_revb
+     - SIGNOFF PASS, 29 passed (first call)
+     - SIGNOFF PASS, 30 passed
+   * - fib_top_revb
+     - SIGNOFF PASS, 29 passed (make signoff-top-revb)
+     - SIGNOFF PASS, 30 passed
+
+Every figure of the five sign-off reports equals release 1.0's (the build times left out),
+and so do the flat timing summaries of both revisions, runs/signoff.csv and the layout
+pictures, so the tables of the release runs above give this run's timing, clock and
+per-level IR figures. Every own check passed ("own checks passed"), the stack analysis
+included:
+
+.. code-block:: text
+
+    base        VDD 5.302 mV (0.757%), top's grid 0.790 mV, partition's 4.512 mV, in u_bank1
+                VSS 4.730 mV (0.676%), top's grid 0.477 mV, partition's 4.253 mV, in u_bank2
+    revision B  VDD 5.302 mV (0.757%), the same split
+                VSS 4.719 mV (0.674%), top's grid 0.477 mV, partition's 4.242 mV
+
+``make handoff`` then wrote both revisions' folders ("build/handoff/base complete, 3 levels,
+36 files, equal to their sources, top's late and early views compared with flat timing",
+and the same for revb). The comparison of the top's views, over 414 ports and 1,656 figures
+a corner (build/handoff_work/views_REVISION/compare_CORNER.txt), gave the same figures in
+both revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup (ps)
+     - hold (ps)
+     - late clock-to-output (ps)
+     - early clock-to-output (ps)
+     - insertion (ps)
+     - core_clk rising, view and flat (ps)
+   * - SS
+     - 0.002
+     - 0.000
+     - 12.128 (scan_out[7])
+     - 0.447
+     - 0.000
+     - 404.5 to 488.7 (revision B 403.9 to 488.7)
+   * - TT
+     - 0.002
+     - 0.000
+     - 12.634
+     - 0.304
+     - 0.000
+     - 308.1 to 379.8 (revision B 307.6 to 379.8)
+   * - FF
+     - 0.002
+     - 0.000
+     - 12.877
+     - 0.222
+     - 0.000
+     - 254.1 to 322.2 (revision B 253.7 to 322.2)
+
+The early flat arrival at an output lies up to 29.6 ps (SS), 20.0 ps (TT) and 14.9 ps (FF)
+below the late view, which is what the early views now carry. The comparison took about 4
+minutes a corner and each view session about 4 minutes, most of it the early view's eight
+timing passes.

@@ -1,11 +1,13 @@
 Sign-off excerpts
 =================
 
-The verdict lines of the release run's sign-off runs (make signoff on a clean clone of commit
-430e9f1), the summaries of make flat-timing and make flat-timing-revb, copied from their
-logs, and the ``--release`` runs of the five configurations on the same build.
+The verdict lines of the release 1.1 run's sign-off runs (a clean clone of commit c03e6f4,
+make signoff with the top's runs in make signoff-top signoff-top-revb on the same build), the
+summaries of make flat-timing and make flat-timing-revb, copied from their logs, and the
+``--release`` runs of the five configurations on the same build. Every line equals release
+1.0's (commit 430e9f1).
 
-make signoff, in the order the runs ended::
+make signoff and make signoff-top signoff-top-revb, in the order the runs ended::
 
     SIGNOFF PASS fib_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS fib_bank_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record

@@ -8,70 +8,99 @@ four bank partitions. The specification is in doc/ (start at doc/index.rst).
 
 ![routed top](runs/fib_top_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is signed off in both revisions at every level. One `make signoff` on an empty
-build folder from a clean clone of commit 430e9f1 (7,523 s, six threads a stage) built the
-base and revision B of every level to GDS, ran the sign-off command on all five
-configurations with `--record`, and ran every one of the project's own checks. All five
-configurations gave SIGNOFF PASS, every own check passed, and `signoff run --release` then
-passed on each configuration. signoff/pending is empty. The commits after 430e9f1 carry the
-run records and documents only. Run record: runs/closure_runs.rst (Release run).
+Release 1.1 is signed off in both revisions at every level. A clean clone of commit c03e6f4 was
+built from an empty build folder (six threads a stage). The first `make signoff` call built
+and signed off the partitions of both revisions, but the top's synthesis stopped once with no
+message from the kit flow and passed when the own checks asked for it in the same call. That
+call was stopped when the top was routed. The remaining targets of `make signoff` (`make
+signoff-top signoff-top-revb`, then `make own-checks`, in one call with `make handoff`) ran
+on the same build, from 03:28:45 to 06:18:54 in all. The sign-off command ran on all five configurations with
+`--record`, and every one of the project's own checks passed, the stack IR analysis
+included. `signoff run --release` then passed on each configuration, and
+`make handoff` wrote both revisions' hand-off folders, compared every top view with flat
+timing and checked each file's content. signoff/pending is empty. Every sign-off figure
+equals release 1.0's. Run record: runs/closure_runs.rst (Release 1.1 run).
 
-| revision | fib_bank | fib_dispatch | fib_top | differs from the base by |
-|---|---|---|---|---|
-| base | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | |
-| revision B | SIGNOFF PASS (fib_bank_revb) | the base dispatch, signed off by its base run | SIGNOFF PASS (fib_top_revb) | a probe whose row an update writes during its read cycle is dropped and replays from its queue entry, so moves need no software fence |
+| configuration | sign-off with --record | signoff run --release |
+|---|---|---|
+| fib_bank | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
+| fib_dispatch | SIGNOFF PASS (27 passed) | SIGNOFF PASS (28 passed) |
+| fib_top | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) |
+| fib_bank_revb | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) |
+| fib_top_revb | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) |
 
-Revision B's bank is an ECO of the routed base bank (make build/fib_bank_revb/final.gds):
-the patched RTL is synthesized with the base settings, the registers whose next state
-differs are found by a per-register equivalence run, and their cones are copied into the
-routed database. It added 137 cells, moved none and removed 41 (goal: added plus moved at
-most 400), with no new flop. Macro placement, the outline, pins, pin order, ports, the clock
-tree and the placement of every other cell are frozen and checked ([frozen] in
-signoff/fib_bank_revb.toml). The routed revision B bank is proved equal to its resynthesized
-netlist (equiv) and to the patched RTL (rtl). Revision B's top is the base top's layout
-with the revision B bank's views and GDS.
+The revision B dispatch is the base dispatch, so its base run signs it off. Revision B's
+bank is an ECO of the routed base bank (make build/fib_bank_revb/final.gds): the patched RTL
+is synthesized with the base settings, the registers whose next state differs are found by a
+per-register equivalence run, and their cones are copied into the routed database. Macro
+placement, the outline, pins, ports, the clock tree and the placement of every other cell
+are frozen and checked ([frozen] in signoff/fib_bank_revb.toml). Revision B's top is the base
+top's layout with the revision B bank's views and GDS.
+
+Changes since release 1.0 (the RTL, the partitions' layouts, the top's layout and the ECO
+are unchanged):
+
+- The top's hand-off Liberty views are written from the flat design (every level's netlist
+  and parasitics), one corner a session, reading only that corner's libraries. A late and
+  an early view are written per corner, and `make handoff` compares every port of every top
+  view with flat timing of the same revision and corner and fails beyond the
+  specification's tolerance (specification, Top timing views). Release 1.0's top views had
+  read the base partitions' SS views in every session, and their clock arcs were wrong.
+- `make stack-ir` and `make stack-ir-revb` solve the IR drop of the whole stack, with every
+  partition's grid and cells in place and the bumps as the only sources. They run in
+  `make own-checks`. The top's M7 and M8 are sized from this analysis in the specification
+  (Power). The top's grid itself is unchanged: the stack analysis finds it sound with a wide
+  margin, and its M7 pairs over the bank middles are kept only for sign-off's per-level
+  check, which draws each partition pin's current at the pin's middle.
+- The ECO stage routes once and fails on a pin without access or an antenna violation. Its
+  retry and antenna-repair branches, which no case had run, are taken out.
+- `make handoff`'s check compares each file with its source and each top view with the
+  comparison that passed.
 
 ## Targets and measured results
 
-Figures come from the release run (build/signoff/CONFIGURATION/report.json, make
-flat-timing and make flat-timing-revb) unless the run column names another. Timing is at the
-sign-off corners with 5% derates; paths through the SRAM rest on its typical-only view,
-derated by 10%, and are estimates. The top is timed by the partitions' Liberty views; flat
-timing of all levels together is the project's own check.
+Figures come from the release 1.1 run (build/signoff/CONFIGURATION/report.json, make
+flat-timing, make flat-timing-revb, make stack-ir, make stack-ir-revb and make handoff)
+unless the run column names another. Timing is at the sign-off corners with 5% derates;
+paths through the SRAM rest on its typical-only view, derated by 10%, and are estimates. The
+top is timed by the partitions' Liberty views; flat timing of all levels together is the
+project's own check. Each target cites the section of the specification (doc/spec.rst, or
+doc/interface.rst for the port budgets) that sets it.
 
 | target | specification | base | revision B | run |
 |---|---|---|---|---|
-| setup at SS, func | no negative slack | bank +133.0 ps, dispatch +48.6 ps, top +44.2 ps; flat +39.3 ps | bank +138.4 ps, top +44.2 ps; flat +38.7 ps | sign-off runs; make flat-timing, flat-timing-revb |
-| hold, every corner | no negative slack | bank +3.7 ps (FF), dispatch +10.4 ps (FF), top +11.6 ps (FF); flat +3.7 ps (FF, inside a bank) | bank +3.7 ps (FF), top +11.6 ps (FF); flat +3.7 ps (FF, inside a bank) | sign-off runs; flat timing |
-| shift mode | no negative slack | setup at SS: bank +6.65 ns, dispatch +6.57 ns, top +0.41 ns; hold as in func | bank +6.66 ns, top +0.41 ns | sign-off runs |
-| partition internal latency | 300 +/- 15 ps at SS, skew under 40 ps | bank 299.1 ps, skew 30.2 ps; dispatch 298.2 ps, skew 22.8 ps | bank 299.3 ps, skew 30.3 ps | sign-off runs (clock_latency_ns, clock_skew_ns) |
-| top's own register skew, routed | under 40 ps at SS and FF (closure issue) | 16.1 ps at SS, 23.0 ps at FF | the base top's | build/fib_top/logs/final.log |
-| port budget reference | the top's and the flat run's within 5 ps | -0.2 ps (SS), -0.9 (TT), -3.2 (FF) | -0.3 ps (SS), -1.1 (TT), -3.4 (FF) | flat timing |
-| partitions' clock spread | | 2.6 ps (SS), 6.2 ps (FF), pin arrival plus view latency | the base top's | build/fib_top/logs/final.log |
-| SRAM clocks | 0 to 100 ps before their input flops | 18.7 to 59.3 ps early at SS and FF | the base bank's, clock tree frozen | build/fib_bank/reports/final_clock.rpt |
-| clock insertion, flat | at most 595 ps | 486.7 ps (SS), 377.9 (TT), 320.5 (FF) | 486.6 ps (SS), 377.9 (TT), 320.5 (FF) | flat timing |
-| clock skew, flat | at most 100 ps | 32.4 ps (SS), 29.8 (TT), 33.3 (FF) | 32.5 ps (SS), 30.1 (TT), 33.6 (FF) | flat timing |
-| SRAM input hold (review R2) | no negative slack | +8.6 ps at FF, +59.5 at SS | +12.2 ps at FF, +67.1 at SS | flat timing |
-| port budgets | req 400, rsp 450, upd 550 ps, ring 5 ns | met in the top's run and in flat timing | met | sign-off run of the top; flat timing |
-| throughput | at least 500 lookups per 1,000 cycles | 817 | 817 | bench test=workload |
-| latency without conflicts | at most 18 cycles | 13 | 13 | bench test=workload |
-| latency under an update stream | 169 cycles (specification) | 45 | 46 | bench test=update_burst |
-| moves without a fence | revision B: every lookup of a present key hits | not allowed (software fences moves) | 0 misses | bench test=move_unfenced |
-| ECO size | at most 400 cells added or moved per bank | | 137 added, 0 moved, 0 resized, 41 removed, no flop | sign-off run of fib_bank_revb (goals, frozen) |
-| equivalence | final netlist equal to the RTL | every level (equiv, rtl) | bank equal to the patched RTL and its resynthesized netlist | sign-off runs |
-| SLVT share | at most 25% per level | bank 8.66%, dispatch 14.12%, top 4.31% (final netlists) | bank 8.95% | scripts/vt_share.py |
-| utilization, routed | bank 53%, dispatch 52% | bank 53.5%, dispatch 52.9% | bank 53.6% | scripts/check_floorplan.py |
-| die area | bank 13,620, dispatch 8,480, top 75,300 um2 at most | 13,562.4, 8,336.0 and 74,928.4 um2 | the same outlines | sign-off runs (goals) |
-| top outline | aspect 1.55 to 1.65, channels at most 12 um | 347.760 x 215.460 um, 1.614:1; widest channel 11.976 um | the same | sign-off run; scripts/check_floorplan.py |
-| static IR drop | 2% at the top, 1% in each partition | bank 0.57%, dispatch 0.22%, top 1.54% VDD and 1.51% VSS from the bump array | bank 0.57%, top 1.54% VDD and 1.51% VSS | sign-off runs |
-| power (workload, SRAMs at 6 mW) | | bank 47.1 mW each, dispatch 5.0 mW, top 194.7 mW with its partitions | bank 47.1 mW, top 194.8 mW | sign-off runs |
-| DRC, LVS | clean | clean at every level (LVS traces metal to cell pins, as the kit has no deck) | clean | sign-off runs |
-| scan | chains on every level, one clock each | 12 chains, 26,562 flops, every chain shifts in simulation | the bank's 2 chains shift on the revision B netlist | make scan-shift, scan-shift-bank-revb |
-| reset | no control output unknown after reset | passes on the RTL and the final netlists | not run on revision B, whose patch adds no flop and no reset | make reset-sim reset-sim-netlist |
-| coverage | 90% lines and branches | 100% | 100% (fib_top_revb) | signoff coverage |
-| mutants | 26 of 30, 14 of 20 control | bank 28 of 30 and 20 of 20; dispatch 28 of 30 and 19 of 20; top 30 of 30 and 19 of 20 | bank 28 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | signoff mutants |
+| setup at SS, func | no negative slack (Sign-off targets) | bank +133.0 ps, dispatch +48.6 ps, top +44.2 ps; flat +39.3 ps | bank +138.4 ps, top +44.2 ps; flat +38.7 ps | sign-off runs; make flat-timing, flat-timing-revb |
+| hold, every corner | no negative slack (Sign-off targets) | bank +3.7 ps (FF), dispatch +10.4 ps (FF), top +11.6 ps (FF); flat +3.7 ps (FF, inside a bank) | bank +3.7 ps (FF), top +11.6 ps (FF); flat +3.7 ps (FF, inside a bank) | sign-off runs; flat timing |
+| shift mode | no negative slack (Clocks and modes) | setup at SS: bank +6.65 ns, dispatch +6.57 ns, top +0.41 ns; hold as in func | bank +6.66 ns, top +0.41 ns | sign-off runs |
+| partition internal latency | 300 +/- 15 ps at SS, skew under 40 ps (Clocking) | bank 299.1 ps, skew 30.2 ps; dispatch 298.2 ps, skew 22.8 ps | bank 299.3 ps, skew 30.3 ps | sign-off runs (clock_latency_ns, clock_skew_ns) |
+| top's own register skew, routed | within the 30 ps share of the trunk and the top's registers (Clocking) | 16.1 ps at SS, 23.0 ps at FF | the base top's | build/fib_top/logs/final.log |
+| port budget reference | the top's and the flat run's within 5 ps (Clocking) | -0.2 ps (SS), -0.9 (TT), -3.2 (FF) | -0.3 ps (SS), -1.1 (TT), -3.4 (FF) | flat timing |
+| SRAM clocks | 0 to 100 ps before their input flops (Clocking) | 18.7 to 59.3 ps early at SS and FF | the base bank's, clock tree frozen | build/fib_bank/reports/final_clock.rpt |
+| clock insertion, flat | at most 595 ps (Clocking) | 486.7 ps (SS), 377.9 (TT), 320.5 (FF) | 486.6 ps (SS), 377.9 (TT), 320.5 (FF) | flat timing |
+| clock skew, flat | at most 100 ps (Clocking) | 32.4 ps (SS), 29.8 (TT), 33.3 (FF) | 32.5 ps (SS), 30.1 (TT), 33.6 (FF) | flat timing |
+| SRAM input hold | no negative slack (Clocking) | +8.6 ps at FF, +59.5 at SS | +12.2 ps at FF, +67.1 at SS | flat timing |
+| port budgets | req 400, rsp 450, upd 550 ps, ring 5 ns (interface, Top ports) | met in the top's run and in flat timing | met | sign-off run of the top; flat timing |
+| top views against flat timing | setup and hold within 0.01 ps, clock-to-output within each output's tolerance, insertion within 0.01 ps (Top timing views) | setup 0.002 ps, hold 0.000 ps, insertion 0.000 ps; late clock-to-output 12.1 ps (SS) to 12.9 ps (FF) at scan_out[7] (3.9 kohm), early 0.45 ps at most; 414 ports at SS, TT and FF | the same figures | make handoff (build/handoff_work/views_REVISION) |
+| throughput | at least 500 lookups per 1,000 cycles (Throughput) | 817 | 817 | bench test=workload |
+| latency without conflicts | at most 18 cycles (Pipeline and latency) | 13 | 13 | bench test=workload |
+| latency under an update stream | at most 169 cycles (Worst-case latency under updates) | 45 | 46 | bench test=update_burst |
+| moves without a fence | revision B: every lookup of a present key hits (Gap cycle and revision B) | not allowed (software fences moves) | 0 misses | bench test=move_unfenced |
+| ECO size | at most 400 cells added or moved per bank (Gap cycle and revision B) | | 137 added, 0 moved, 0 resized, 41 removed, no flop | sign-off run of fib_bank_revb (goals, frozen) |
+| equivalence | final netlist equal to the RTL (Sign-off targets) | every level (equiv, rtl) | bank equal to the patched RTL and its resynthesized netlist | sign-off runs |
+| SLVT share | at most 25% per level (Threshold voltage) | bank 8.66%, dispatch 14.12%, top 4.31% (final netlists) | bank 8.95% | scripts/vt_share.py |
+| utilization, routed | bank 53%, dispatch 52% (Frozen outlines) | bank 53.5%, dispatch 52.9% | bank 53.6% | scripts/check_floorplan.py |
+| die area | bank 13,620, dispatch 8,480, top 75,300 um2 at most (Frozen outlines) | 13,562.4, 8,336.0 and 74,928.4 um2 | the same outlines | sign-off runs (goals) |
+| top outline | aspect 1.55 to 1.65, channels at most 12 um (Frozen outlines) | 347.760 x 215.460 um, 1.614:1; widest channel 11.976 um | the same | sign-off run; scripts/check_floorplan.py |
+| static IR drop, per level | 2% at the top, 1% in each partition (Power) | bank 0.57%, dispatch 0.22%, top 1.54% VDD and 1.51% VSS | bank 0.57%, top 1.54% VDD and 1.51% VSS | sign-off runs |
+| static IR drop, whole stack | 3% per rail (Power) | 0.757% VDD (top's grid 0.79 mV, bank's 4.51 mV), 0.676% VSS (0.48 and 4.25 mV) | 0.757% VDD, 0.674% VSS | make stack-ir, stack-ir-revb |
+| power (workload) | SRAMs at 6 mW (Power) | bank 47.1 mW each, dispatch 5.0 mW, top 194.7 mW with its partitions; sign-off adds 6 mW to each SRAM's model power (2.83 mW) | bank 47.1 mW, top 194.8 mW | sign-off runs |
+| DRC, LVS | clean (Sign-off targets) | clean at every level (LVS traces metal to cell pins, as the kit has no deck) | clean | sign-off runs |
+| scan | chains on every level, one clock each (Scan) | 12 chains, 26,562 flops, every chain shifts in simulation | the bank's 2 chains shift on the revision B netlist | make scan-shift, scan-shift-bank-revb |
+| reset | no control output unknown after reset (Sign-off targets) | passes on the RTL and the final netlists | not run on revision B, whose patch adds no flop and no reset | make reset-sim reset-sim-netlist |
+| coverage | 90% lines and branches (Sign-off targets) | 100% | 100% (fib_top_revb) | signoff coverage |
+| mutants | 26 of 30, 14 of 20 control (Sign-off targets) | bank 28 of 30 and 20 of 20; dispatch 28 of 30 and 19 of 20; top 30 of 30 and 19 of 20 | bank 28 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | signoff mutants |
 
 Cells per level, sign-off's count (no taps, fill, decap or macros):
 
@@ -85,6 +114,17 @@ Cells per level, sign-off's count (no taps, fill, decap or macros):
 Utilization is standard-cell area, taps and the clock tree included, over the core less the
 SRAMs (scripts/check_floorplan.py on build/LEVEL/final.odb). Sign-off's utilisation_pct
 counts differently (the bank's SRAMs among the cells) and is not the specification's figure.
+
+## History
+
+Release 1.0 was signed off from one `make signoff` on an empty build folder at commit
+430e9f1 (7,523 s), with all five configurations passing at the first call and
+`--release` passing on each (runs/closure_runs.rst, Release run). Its layouts and sign-off
+figures are those of release 1.1. Two faults of its hand-off were fixed in 1.1: the top's
+Liberty views read the base partitions' SS views in every session, so their clock arcs did
+not describe the top (at FF the earliest arc, 252.5 ps, exceeded the latest, 144.0 ps), and
+the top's IR figure rested on where the per-level check draws a partition's current. The
+first release run, at c4d8091, is recorded before it.
 
 ## RTL freeze
 
@@ -109,9 +149,10 @@ threads a stage, the bank and the dispatch side by side):
 | `make build/LEVEL/final.gds` | synthesis, floorplan, placement, scan, clock tree, repair, routing, fill, GDS of a level; the top waits for the partitions' final views |
 | `make build/fib_bank_revb/final.gds` | revision B of the bank: patched RTL synthesized, the changed register cones found and copied into the routed base bank, ECO routing, GDS |
 | `make signoff` | every level of both revisions to GDS, `signoff run --record` on each of the five configurations into build/signoff/NAME, then `make own-checks` |
-| `make own-checks` | the project's own checks: floorplan and utilization on the routed databases, SLVT share, scan shift simulation of every chain, four-state reset simulation, flat timing of each revision |
+| `make own-checks` | the project's own checks: floorplan and utilization on the routed databases, SLVT share, scan shift simulation of every chain, four-state reset simulation, flat timing and the stack IR analysis of each revision |
+| `make stack-ir`, `make stack-ir-revb` | static IR drop of the whole stack per rail, every partition's grid and cells in place, fed from the bumps (needs the sign-off runs' power) |
 | `make flat-timing`, `make flat-timing-revb` | flat timing, clock insertion and skew over every register of every level, SRAM input hold (needs the sign-off runs) |
-| `make handoff` | the hand-off views of each revision and level into build/handoff/REVISION/LEVEL (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), with a completeness check |
+| `make handoff` | the hand-off views of each revision and level into build/handoff/REVISION/LEVEL (GDS, LEF, late and early Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), the comparison of every top view with flat timing, and a check of each file's content |
 | `make model` | the rumur protocol models |
 | `make hold-buffers-top` | the top's hold buffers by interface |
 | `make pictures` | layout pictures of the final databases, the top drawn with its partitions |
@@ -145,23 +186,38 @@ threads a stage, the bank and the dispatch side by side):
 
 ## Open items and known weaknesses
 
+- Release 1.1 did not come from one `make signoff` call: the top's synthesis stopped once in
+  the first call, with no message from the kit flow, and passed on the next attempt. The
+  cause was not found.
 - Hold at FF is +11.6 ps at the top, +3.7 ps in the bank (both revisions) and +3.7 ps in
   flat timing inside a bank; a few picoseconds of change can reopen the bank's.
 - The top's hold buffers (2,419) are mostly structural: 878 on scan links between the top's
   own registers, whose shift paths have no logic, and 1,447 on the request and update
   inputs, which have a hold budget of 0 ps.
-- The top's IR drop passes (1.54%) by a VDD strap over the middle of every bank, where
-  sign-off draws each partition pin's current. The VSS straps stand 0.2 um off that point.
+- The top's per-level IR drop passes (1.54% VDD, 1.51% VSS) by a VDD strap over the middle
+  of every bank, where sign-off draws each partition pin's current. The stack analysis, with
+  the current spread over the partitions' real grids, reads 0.757% VDD and 0.676% VSS, and would pass with a
+  much lighter M7 (specification, Power). The M7 pairs are kept for the per-level check.
+- The stack analysis takes each SRAM at 6 mW, as the specification does. Sign-off's bank run
+  adds 6 mW to the SRAM model's own 2.83 mW, so the bank's sign-off power (47.1 mW) is higher
+  than the stack's (32.9 mW with the SRAMs).
 - The revision B ECO's [frozen] table lists the 41 gates that the ECO removes by name. They
   follow from the base bank's database, which the flow repeats exactly at six threads. A
   base bank built otherwise gives other names, and the frozen check then fails visibly.
 - The ECO stage routes once. A stop on a pin without access (DRT-1231) or a net over the
   antenna ratio fails the stage, and the edit must then be changed. Neither has occurred.
-- The top's Liberty views in the hand-off (make handoff) are written like the partitions'
-  views, and their clock arcs do not describe the top: at FF the earliest arc (252.5 ps)
-  exceeds the latest (144.0 ps). Chip integration should take the flat insertion and skew
-  from doc/integration.rst instead. The three SPEF files of a level come from one set of
-  extraction rules, as the kit has one.
+- Early views are written for the top only. The partitions' views, which the chip does not
+  time, hold the late clock-to-output only; flat timing covers hold across the levels.
+- The top's base and revision B views give the same port figures, so the view comparison
+  alone cannot tell a view of one revision from the other. The hand-off check tells them
+  apart by each file's hash against its source and its comparison.
+- The late top view leaves out the output wire's resistance, so at loads far above the
+  SDC's 5 fF it is optimistic on outputs with long wires (scan_out[7], 3.9 kohm, 1.76 ns
+  below the early table at 737 fF at SS). At the SDC's load it agrees with flat timing.
+- The hand-off Liberty views hold no derates and no clock uncertainty (write_timing_model
+  sets them aside), so the chip applies its own OCV. Their SRAM paths rest on the SRAM's
+  typical-only model. The three SPEF files of a level come from one set of extraction rules,
+  as the kit has one.
 - The scan chain report (final_scan_chains.json) escapes brackets in names, which is not
   valid JSON; scripts/scan_shift.py strips them.
 - Flat insertion counts the SDC's driving cell on core_clk (about 25 to 35 ps), as sign-off
