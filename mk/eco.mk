@@ -52,17 +52,21 @@ REVB_SEQ_LIBS := $(foreach vt,LVT RVT SLVT,$(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_
   $(KIT_LIBS)/fakeram_256x128.lib
 
 # ORFS synthesis in a work folder of its own, with the level's config.mk and only the
-# sources swapped. flow/common/synth.sh is not called, because its hash is in the base
-# bank's synthesis stamp, and a change to it would rebuild the base bank.
+# sources swapped, one ORFS call a step as in flow/common/synth.sh. That script is not
+# called, because its hash is in the base bank's synthesis stamp, and a change to it would
+# rebuild the base bank.
 $(REVB_BANK)/1_synth.v: $(REVB_RTL_PATCH) $(RTL_SOURCES) flow/fib_bank/config.mk flow/fib_bank/fib_bank.sdc
 	@echo "fib_bank_revb: synth"
 	@$(MAKE) --no-print-directory revb-rtl
 	@mkdir -p $(REVB_BANK)/logs $(REVB_BANK)/reports
-	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/fib_bank/config.mk \
-	  WORK_HOME=$(CURDIR)/$(REVB_BANK)/orfs NUM_CORES=$(REVB_THREADS) \
-	  VERILOG_FILES="$$(ls $(REVB_DIR)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
-	  do-yosys-canonicalize do-yosys > $(REVB_BANK)/logs/synth_make.log 2>&1 \
-	  || { tail -n 30 $(REVB_BANK)/logs/synth_make.log; exit 1; }
+	@rm -f $(REVB_BANK)/logs/synth_make.log
+	@for step in do-yosys-canonicalize do-yosys; do \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/fib_bank/config.mk \
+	    WORK_HOME=$(CURDIR)/$(REVB_BANK)/orfs NUM_CORES=$(REVB_THREADS) \
+	    VERILOG_FILES="$$(ls $(REVB_DIR)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
+	    $$step >> $(REVB_BANK)/logs/synth_make.log 2>&1 \
+	    || { tail -n 30 $(REVB_BANK)/logs/synth_make.log; exit 1; }; \
+	done
 	@cp $(REVB_BANK)/orfs/reports/asap7/fib_bank/base/synth_stat.txt $(REVB_BANK)/reports/synth_stat.txt
 	@cp $(REVB_BANK)/orfs/logs/asap7/fib_bank/base/1_2_yosys.log $(REVB_BANK)/logs/synth.log
 	@cp $(REVB_BANK)/orfs/results/asap7/fib_bank/base/1_2_yosys.v $@
