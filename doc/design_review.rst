@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, and the rows S1 to S5 come from a second review. The rows M1 to M3 are counterexamples found by the protocol models (Protocol models, Runs) that no review row already held. Each finding below is a case that fails under the plan as it stood, with the fix that the specification now carries. Bench runs are named by their test argument.
 
-The status column gives what exists now. A status of planned means that the covering run does not exist yet. The release run is the release 1.1 run of commit c03e6f4 on an empty build folder, recorded in the run records (Closure runs, Release 1.1 run). Its sign-off figures equal those of release 1.0 (commit 430e9f1). The testbench, coverage and mutant results come from the sign-off runs of that release run, in which the base top's bench passed 15 of 15 items, coverage reached 100% of lines and branches, and 30 of 30 mutants and 19 of 20 control mutants were killed. The surviving control mutant holds the reset of a bank's input-register valid flop inactive. In the revision B top's run the bench passed 16 of 16 items, coverage reached 100%, and 30 of 30 mutants and 19 of 20 control mutants were killed, the survivor being the same reset mutant. An earlier run left a second survivor, the replay's row compare inverted in u_bank0, because the replay sweeps then ran in one bank only. They now run in every bank, and that mutant fails the bank 0 presence sweep.
+The status column gives what exists now. A status of planned means that the covering run does not exist yet. The release run is the release 1.1 run of commit 02a63ed on an empty build folder, one make signoff, recorded in the run records (Closure runs, Release 1.1 run). Its sign-off figures equal those of release 1.0 (commit 430e9f1) and of the first release 1.1 run (commit c03e6f4). The testbench, coverage and mutant results come from the sign-off runs of that release run, in which the base top's bench passed 15 of 15 items, coverage reached 100% of lines and branches, and 30 of 30 mutants and 19 of 20 control mutants were killed. The surviving control mutant holds the reset of a bank's input-register valid flop inactive. In the revision B top's run the bench passed 16 of 16 items, coverage reached 100%, and 30 of 30 mutants and 19 of 20 control mutants were killed, the survivor being the same reset mutant. An earlier run left a second survivor, the replay's row compare inverted in u_bank0, because the replay sweeps then ran in one bank only. They now run in every bank, and that mutant fails the bank 0 presence sweep.
 
 .. list-table::
    :header-rows: 1

@@ -247,7 +247,7 @@ The kit has one set of extraction rules and no RC corners, so the three SPEF fil
 
 The SRAM (fakeram_256x128) has no layout in the kit. The GDS of the bank and of the top carry it as an empty cell of that name, and the chip must merge the SRAM's own layout before DRC and LVS.
 
-The timing views are written without the SDC's driving cells, because the parent level drives their clock pins from its own tree. The partitions' views are those of the flow. The top's views are written by write_timing_model from the flat design of the revision: the folder's netlists of the top and of both partitions, every partition copy annotated with its level's SPEF of the view's corner, as flat timing reads them. Each session reads the kit's libraries of its own corner and the SRAM's typical view, and stops when a cell is defined by two libraries. The top's constraints are read with scan_en left free, so that the view carries the functional and the shift paths of every port, each arc the worse of the two.
+The timing views are written without the SDC's driving cells, because the parent level drives their clock pins from its own tree. The partitions' views are those of the flow, each corner written in a session of its own with only that corner's libraries (flow/common/views.tcl), because with several corners loaded the fast view would carry the slow clock-to-output and hide hold misses at the top. The register latency measured in each of those sessions and written beside the view shows the corner: 293.9 ps at SS, 220.1 ps at TT and 180.8 ps at FF in the bank, and 293.0, 219.8 and 180.2 ps in the dispatch (build/views/LEVEL_CORNER.latency, release 1.1 run). The top's views are written by write_timing_model from the flat design of the revision: the folder's netlists of the top and of both partitions, every partition copy annotated with its level's SPEF of the view's corner, as flat timing reads them. Each session reads the kit's libraries of its own corner and the SRAM's typical view, and stops when a cell is defined by two libraries. The top's constraints are read with scan_en left free, so that the view carries the functional and the shift paths of every port, each arc the worse of the two.
 
 Each arc of a top view holds the following, for an ideal input slew and without derates or clock uncertainty, which the chip applies itself:
 
@@ -272,7 +272,7 @@ The late table is the output driver's own table, offset to the flat arrival of t
 
 ``make handoff`` compares the late and the early view of every corner with an independent flat timing session of the same files and corner (scripts/check_views.py) and fails when a figure differs beyond the specification's tolerance (Top timing views). The late clock-to-output is compared with the latest flat arrival and the early one with the earliest, each within the same per-output tolerance, and the early table must also repeat the flat early arrival within 0.01 ps at the index points on either side of the port load. The early view must equal the late view in everything else. Every data port is compared except core_rst_n and ring_rst_n, which are asynchronous and bounded only by set_max_delay to their synchronizers, and scan_en, whose paths carry a ten-cycle multicycle that a Liberty view cannot hold. The per-port figures are in the hand-off work folder (views_REVISION/compare_CORNER.csv), and each revision's README.txt carries the summaries. ``make handoff-base`` and ``make handoff-revb`` also check that every file equals its source and that each late and early top view is the one that passed its comparison.
 
-The table gives the largest difference between view and flat timing at each corner over all compared ports, and the insertion of core_clk on its rising edge (earliest to latest register clock pin). The late clock-to-output differences lie at outputs with long, resistive output wires (scan_out[7] has 3.9 kohm), within each port's tolerance. The early clock-to-output differences are the error of interpolating between two index points. The column early below late view is the largest amount by which the flat early arrival lies below the late view, which a chip that read only the late views would miss. The last column is the insertion_max of flat timing on the sign-off layouts (build/flat, build/flat_revb). The figures come from ``make handoff`` of the release 1.1 run (commit c03e6f4), and a trial run on the release 1.0 databases gave the same.
+The table gives the largest difference between view and flat timing at each corner over all compared ports, and the insertion of core_clk on its rising edge (earliest to latest register clock pin). The late clock-to-output differences lie at outputs with long, resistive output wires (scan_out[7] has 3.9 kohm), within each port's tolerance. The early clock-to-output differences are the error of interpolating between two index points. The column early below late view is the largest amount by which the flat early arrival lies below the late view, which a chip that read only the late views would miss. The last column is the insertion_max of flat timing on the sign-off layouts (build/flat, build/flat_revb). The figures come from ``make handoff`` of the release 1.1 run (commit 02a63ed), and the first release 1.1 run (commit c03e6f4) and a trial run on the release 1.0 databases gave the same.
 
 .. list-table:: Top views against flat timing (ps), make handoff of the release 1.1 run
    :header-rows: 1
@@ -418,7 +418,7 @@ Software duties
 Measured figures
 ----------------
 
-The figures below are the ones that a later release run replaces. Unless the run column names another, they come from the release 1.1 run (a clean clone of commit c03e6f4 on an empty build folder), whose record is in the run records (Closure runs, Release 1.1 run) and in runs/signoff.csv. Every sign-off figure of that run equals release 1.0's. Timing is at the sign-off corners with 5% derates, and the figures marked as estimates rest on the SRAM's typical-only view (Estimates). Where revision B differs from the base, both are given.
+The figures below are the ones that a later release run replaces. Unless the run column names another, they come from the release 1.1 run (a clean clone of commit 02a63ed on an empty build folder, one make signoff), whose record is in the run records (Closure runs, Release 1.1 run) and in runs/signoff.csv. Every sign-off figure of that run equals release 1.0's. Timing is at the sign-off corners with 5% derates, and the figures marked as estimates rest on the SRAM's typical-only view (Estimates). Where revision B differs from the base, both are given.
 
 .. list-table::
    :header-rows: 1

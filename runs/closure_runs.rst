@@ -784,8 +784,8 @@ the bank middles are kept only because the per-level check, with its point curre
 them (specification, Power). The 8 um grid with the first grid's own M8 (1.6 um every 8 um)
 was not run here.
 
-Release 1.1 run
----------------
+First release 1.1 run
+---------------------
 
 Release 1.1 writes the top's hand-off views from the flat design, compares them with flat
 timing in make handoff, adds the stack IR analysis to the own checks and takes the ECO
@@ -802,8 +802,20 @@ The own checks then asked for the top, and its synthesis passed in that same cal
 failure did not repeat. The call was stopped at 05:19:47 once the top's final database was
 written, and ``make signoff-top signoff-top-revb``, the remaining targets of ``make
 signoff``, ran on the same build from 05:19:58 to 05:45:55. Both tops passed. ``make
-own-checks handoff`` followed on the same build. The cause of the first synthesis stop was
-not found.
+own-checks handoff`` followed on the same build.
+
+The cause of the synthesis stop was found after the run. flow/common/synth.sh asked the kit
+flow's make for its two synthesis steps, do-yosys-canonicalize and do-yosys, in one call.
+Neither names the other as a prerequisite, so under the job server of a parallel parent
+make, with a slot free, the kit flow starts both at once, and do-yosys stops at once on the
+canonical RTLIL that the other step has not yet written. A scratch clone reproduced it: the
+top's synthesis under a make -j4 beside two jobs of 20 s stopped with
+"1_1_yosys_canonicalize.rtlil not found", and make -j2 of the kit flow alone did the same.
+In the second log the error stands at lines 13 to 17 of 68, above the last 30 lines, which
+are all that the rule shows of the log on a failure, so the run's log showed no error. With
+one kit flow call a step (commit 02a63ed, and the same for revision B's bank in
+mk/eco.mk), the same make -j4 passed and wrote a netlist byte-identical to this run's. The
+release 1.1 run below repeats the release from one call.
 
 .. list-table::
    :header-rows: 1
@@ -882,3 +894,71 @@ The early flat arrival at an output lies up to 29.6 ps (SS), 20.0 ps (TT) and 14
 below the late view, which is what the early views now carry. The comparison took about 4
 minutes a corner and each view session about 4 minutes, most of it the early view's eight
 timing passes.
+
+Release 1.1 run
+---------------
+
+The release was repeated from one call once the cause of the synthesis stop was fixed
+(commit 02a63ed, First release 1.1 run). ``make signoff`` ran on a clean clone of commit
+02a63ed with an empty build folder and the specification's lock folder in place, six threads
+a stage, from 06:40:48 to 09:14:16 (9,208 s), and ended with "own checks passed". Every
+level of both revisions was synthesized in that call, the top's synthesis beside the
+partitions' as before, and all five configurations passed at the first attempt with
+``--record``. ``signoff run NAME --release`` ran on each configuration as its record run
+ended, and ``make handoff`` ran on the same build after the call.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - sign-off, with --record
+     - signoff run --release
+   * - fib_bank
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 29 passed
+   * - fib_dispatch
+     - SIGNOFF PASS, 27 passed
+     - SIGNOFF PASS, 28 passed
+   * - fib_top
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+   * - fib_bank_revb
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+   * - fib_top_revb
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed at the second run; the first ended SIGNOFF FAIL
+
+The revision B top's first ``--release`` run ended SIGNOFF FAIL with 29 passed: its mutants
+step ended in ERROR because the command could not start its own first bench script
+("prlimit: failed to execute .../mutants/bench0/test=reset_both.sh: Text file busy"), so no
+mutant ran. The error means that the script was still open for writing when the command
+started it. The same command on the same build, into the same folder, passed with 30 (the
+first run's folder and log were kept outside the build), from 09:15 to 09:33:32, beside
+make handoff. The cause lies inside the sign-off command and was not traced further.
+
+``make pictures`` then drew the layout pictures, each byte-identical to the committed ones.
+
+Every figure of the five sign-off reports equals the first release 1.1 run's and release
+1.0's (the simulator times left out), and so do runs/signoff.csv (written again by
+``--record``, byte-identical), both flat timing folders (summaries and reports), the stack
+analysis's drops, currents and voltages of both revisions, and the final DEF, netlist and
+SDC of every level and the synthesis netlists. The GDS files differ only in their
+timestamps (every record equal once the library's and structures' dates are set aside) and
+the SPEF files only in their date line; the top's final database differs in bytes, with its
+DEF, netlist and SDC identical.
+The stack analysis gave, as before:
+
+.. code-block:: text
+
+    base        VDD 5.302 mV (0.757%), top's grid 0.790 mV, partition's 4.512 mV, in u_bank1
+                VSS 4.730 mV (0.676%), top's grid 0.477 mV, partition's 4.253 mV, in u_bank2
+    revision B  VDD 5.302 mV (0.757%), the same split
+                VSS 4.719 mV (0.674%), top's grid 0.477 mV, partition's 4.242 mV
+
+``make handoff`` ran from 09:14:21 to 09:57:05 and wrote both revisions' folders
+("build/handoff/base complete, 3 levels, 36 files, equal to their sources, top's late and
+early views compared with flat timing", and the same for revb). Every comparison passed, and
+its per-port figures (build/handoff_work/views_REVISION/compare_CORNER.csv) and every
+Liberty view of both folders are byte-identical to the first release 1.1 run's, so the table
+of that run gives this run's view against flat differences per corner.

@@ -462,7 +462,7 @@ something are listed after the table.
      - 0
      - 6,728
      - 946.5
-   * - release 1.1, make signoff at c03e6f4
+   * - first release 1.1 run at c03e6f4
      - fib_bank
      - GDS, sign-off
      - +133.0
@@ -472,7 +472,7 @@ something are listed after the table.
      - 0
      - 15,662
      - 3,142.1
-   * - release 1.1, make signoff at c03e6f4
+   * - first release 1.1 run at c03e6f4
      - fib_dispatch
      - GDS, sign-off
      - +48.6
@@ -482,7 +482,7 @@ something are listed after the table.
      - 0
      - 26,417
      - 4,130.6
-   * - release 1.1, make signoff at c03e6f4
+   * - first release 1.1 run at c03e6f4
      - fib_top
      - GDS, sign-off
      - +44.2
@@ -492,7 +492,7 @@ something are listed after the table.
      - 0
      - 6,728
      - 946.5
-   * - release 1.1, make signoff at c03e6f4 (ECO of the routed bank)
+   * - first release 1.1 run at c03e6f4 (ECO of the routed bank)
      - fib_bank_revb
      - GDS, sign-off
      - +138.4
@@ -502,7 +502,57 @@ something are listed after the table.
      - 0
      - 15,758
      - 3,152.8
-   * - release 1.1, make signoff at c03e6f4
+   * - first release 1.1 run at c03e6f4
+     - fib_top_revb
+     - GDS, sign-off (the base top with the revision B bank)
+     - +44.2
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 6,728
+     - 946.5
+   * - release 1.1, one make signoff at 02a63ed
+     - fib_bank
+     - GDS, sign-off
+     - +133.0
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 15,662
+     - 3,142.1
+   * - release 1.1, one make signoff at 02a63ed
+     - fib_dispatch
+     - GDS, sign-off
+     - +48.6
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 26,417
+     - 4,130.6
+   * - release 1.1, one make signoff at 02a63ed
+     - fib_top
+     - GDS, sign-off
+     - +44.2
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 6,728
+     - 946.5
+   * - release 1.1, one make signoff at 02a63ed (ECO of the routed bank)
+     - fib_bank_revb
+     - GDS, sign-off
+     - +138.4
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 15,758
+     - 3,152.8
+   * - release 1.1, one make signoff at 02a63ed
      - fib_top_revb
      - GDS, sign-off (the base top with the revision B bank)
      - +44.2
@@ -526,4 +576,5 @@ Records
   drop, the ECO stage), the first release-grade run and the release run, with per-level
   verdicts and slacks, the top's clock groups, IR drop per rail and layer, hold buffers by
   interface and flat timing of both revisions; the top grid against the stack analysis with
-  the grid attempts, and the release 1.1 run.
+  the grid attempts, the first release 1.1 run and its synthesis stop, and the release 1.1
+  run.

@@ -10,18 +10,17 @@ four bank partitions. The specification is in doc/ (start at doc/index.rst).
 
 ## Release 1.1
 
-Release 1.1 is signed off in both revisions at every level. A clean clone of commit c03e6f4 was
-built from an empty build folder (six threads a stage). The first `make signoff` call built
-and signed off the partitions of both revisions, but the top's synthesis stopped once with no
-message from the kit flow and passed when the own checks asked for it in the same call. That
-call was stopped when the top was routed. The remaining targets of `make signoff` (`make
-signoff-top signoff-top-revb`, then `make own-checks`, in one call with `make handoff`) ran
-on the same build, from 03:28:45 to 06:18:54 in all. The sign-off command ran on all five configurations with
-`--record`, and every one of the project's own checks passed, the stack IR analysis
-included. `signoff run --release` then passed on each configuration, and
-`make handoff` wrote both revisions' hand-off folders, compared every top view with flat
-timing and checked each file's content. signoff/pending is empty. Every sign-off figure
-equals release 1.0's. Run record: runs/closure_runs.rst (Release 1.1 run).
+Release 1.1 is signed off in both revisions at every level from one `make signoff` call. A
+clean clone of commit 02a63ed was built from an empty build folder (six threads a stage)
+from 06:40:48 to 09:14:16 (9,208 s). All five configurations passed with `--record` at the
+first call, and every one of the project's own checks passed in the same call, the stack IR
+analysis included. `signoff run --release` then passed on each configuration. The revision
+B top's first `--release` run ended SIGNOFF FAIL, its mutants step in ERROR because the
+sign-off command could not start its own bench script ("Text file busy"); the same run
+passed when run again on the same build. `make handoff` wrote both revisions' hand-off
+folders, compared every top view with flat timing and checked each file's content.
+signoff/pending is empty. Every sign-off figure equals release 1.0's. Run record:
+runs/closure_runs.rst (Release 1.1 run).
 
 | configuration | sign-off with --record | signoff run --release |
 |---|---|---|
@@ -29,7 +28,7 @@ equals release 1.0's. Run record: runs/closure_runs.rst (Release 1.1 run).
 | fib_dispatch | SIGNOFF PASS (27 passed) | SIGNOFF PASS (28 passed) |
 | fib_top | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) |
 | fib_bank_revb | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) |
-| fib_top_revb | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) |
+| fib_top_revb | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed; the first run ended FAIL, see above) |
 
 The revision B dispatch is the base dispatch, so its base run signs it off. Revision B's
 bank is an ECO of the routed base bank (make build/fib_bank_revb/final.gds): the patched RTL
@@ -58,6 +57,10 @@ are unchanged):
   retry and antenna-repair branches, which no case had run, are taken out.
 - `make handoff`'s check compares each file with its source and each top view with the
   comparison that passed.
+- Synthesis calls the kit flow once a step. One call for both steps let a parallel
+  `make` start the mapping step beside the canonicalization step whose output it reads, and
+  that stopped the top's synthesis in the first release 1.1 run (History). The netlists are
+  unchanged.
 
 ## Targets and measured results
 
@@ -126,6 +129,12 @@ not describe the top (at FF the earliest arc, 252.5 ps, exceeded the latest, 144
 the top's IR figure rested on where the per-level check draws a partition's current. The
 first release run, at c4d8091, is recorded before it.
 
+A first release 1.1 run, at commit c03e6f4, gave the same figures, but not from one call:
+the top's synthesis stopped in the first `make signoff` call, and the top's sign-off, the
+own checks and the hand-off ran in later calls on the same build. The cause, found after
+that run, was the kit flow's two synthesis steps in one call under a parallel `make`; it is
+fixed in 02a63ed (runs/closure_runs.rst, First release 1.1 run).
+
 ## RTL freeze
 
 The RTL is frozen as of commit 830f31e (rtl/ has not changed since; the routed runs of this
@@ -141,8 +150,9 @@ for every level (coverage at least 90% of lines and branches), the flow of fib_b
 global placement with its stage checks, the floorplan check on the placed bank, and
 `signoff run --early` on every level.
 
-The whole flow and sign-off are outside CI (2 h 5 min on this machine for both revisions, six
-threads a stage, the bank and the dispatch side by side):
+The whole flow and sign-off are outside CI (2 h 33 min on this machine for both revisions
+with the own checks, six threads a stage, the bank and the dispatch side by side; release
+1.1 run):
 
 | target | does |
 |---|---|
@@ -186,9 +196,10 @@ threads a stage, the bank and the dispatch side by side):
 
 ## Open items and known weaknesses
 
-- Release 1.1 did not come from one `make signoff` call: the top's synthesis stopped once in
-  the first call, with no message from the kit flow, and passed on the next attempt. The
-  cause was not found.
+- The sign-off command once failed to start its own mutant bench script ("Text file busy")
+  in the revision B top's `--release` run of the release 1.1 run, which ended SIGNOFF
+  FAIL; the same run on the same build passed. The error means that the script was still open for
+  writing when the command started it, inside the command; it was not traced further.
 - Hold at FF is +11.6 ps at the top, +3.7 ps in the bank (both revisions) and +3.7 ps in
   flat timing inside a bank; a few picoseconds of change can reopen the bank's.
 - The top's hold buffers (2,419) are mostly structural: 878 on scan links between the top's
