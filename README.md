@@ -200,6 +200,9 @@ with the own checks, six threads a stage, the bank and the dispatch side by side
   in the revision B top's `--release` run of the release 1.1 run, which ended SIGNOFF
   FAIL; the same run on the same build passed. The error means that the script was still open for
   writing when the command started it, inside the command; it was not traced further.
+- The top's final database is not byte-identical between the two release 1.1 runs (8 bytes
+  longer in the second), while its DEF, netlist, SDC, GDS records and every sign-off figure
+  are identical; the partitions' databases are identical. The difference was not traced.
 - Hold at FF is +11.6 ps at the top, +3.7 ps in the bank (both revisions) and +3.7 ps in
   flat timing inside a bank; a few picoseconds of change can reopen the bank's.
 - The top's hold buffers (2,419) are mostly structural: 878 on scan links between the top's
