@@ -52,6 +52,7 @@ signoff:
 -include mk/revb.mk
 -include mk/handoff.mk
 -include mk/stackir.mk
+-include mk/f1100.mk
 
 clean:
 	rm -rf build/*

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, and the rows S1 to S5 come from a second review. The rows M1 to M3 are counterexamples found by the protocol models (Protocol models, Runs) that no review row already held. Each finding below is a case that fails under the plan as it stood, with the fix that the specification now carries. Bench runs are named by their test argument.
+The plan was reviewed before design work against the requirements alone, and the rows S1 to S5 come from a second review. The rows G1 to G5 come from the review of the plan for the 1.1 GHz grade. The rows M1 to M3 are counterexamples found by the protocol models (Protocol models, Runs) that no review row already held. Each finding below is a case that fails under the plan as it stood, with the fix that the specification now carries. Bench runs are named by their test argument.
 
 The status column gives what exists now. A status of planned means that the covering run does not exist yet. The release run is the release 1.1 run of commit 02a63ed on an empty build folder, one make signoff, recorded in the run records (Closure runs, Release 1.1 run). Its sign-off figures equal those of release 1.0 (commit 430e9f1) and of the first release 1.1 run (commit c03e6f4). The testbench, coverage and mutant results come from the sign-off runs of that release run, in which the base top's bench passed 15 of 15 items, coverage reached 100% of lines and branches, and 30 of 30 mutants and 19 of 20 control mutants were killed. The surviving control mutant holds the reset of a bank's input-register valid flop inactive. In the revision B top's run the bench passed 16 of 16 items, coverage reached 100%, and 30 of 30 mutants and 19 of 20 control mutants were killed, the survivor being the same reset mutant. An earlier run left a second survivor, the replay's row compare inverted in u_bank0, because the replay sweeps then ran in one bank only. They now run in every bank, and that mutant fails the bank 0 presence sweep.
 
@@ -165,3 +165,33 @@ The status column gives what exists now. A status of planned means that the cove
      - Both branches are taken out. The stage routes once and fails on a stop or on an antenna violation. The revision B ECO gave the same DEF and netlist without them.
      - sign-off run of fib_bank_revb
      - passes (release 1.1 run, 137 added, 41 removed, no router violation)
+   * - G1
+     - A pin register loaded every cycle ahead of the unchanged skid buffer drops a request. With the port entry held (reorder buffer full, or a fence), B transferred at edge 1 and C at edge 2 fill the skid entry, and C is lost at edge 3. A registered rsp_ready sends a result twice when rsp_ready falls and rises again, and skips one in the opposite case.
+     - serious
+     - The port registers stay the first entries of their skid buffers and lose only their clock gates. They load every cycle through hold multiplexers whose selects come from flops, except the last level, which out_ready selects. rsp_ready stays unregistered and drives only that last level as a data path. No stage is added (specification, 1.1 GHz grade).
+     - bench test=backpressure, test=move and test=reset_core on the grade's RTL and its final top netlist, flat timing at SS from rsp_ready, req_valid and upd_valid
+     - planned
+   * - G2
+     - The bound under updates is the latency plus 111 plus five cycles for each request that can wait ahead of the issue window (13 + 111 + 45 = 169). One more request-path cycle gives 170 and a stage that holds a request 175, while the bench compares only the measured latency (46) with 169, so the break would pass unnoticed.
+     - moderate
+     - No stage between the pins and the issue window, so the bound stays 169. A stage added later needs the bound derived again and held at 169 by limiting the waiting requests through req_ready.
+     - bench test=update_burst, test=workload and test=move, message model at the grade's waiting count
+     - planned
+   * - G3
+     - The release lost 41, 76 and 91 ps of setup slack at SS between placement and routing in the bank, the dispatch and the top, and the top's update inputs alone lost 211 ps, mostly to hold buffers. A dispatch accepted at placement within 5% of the period would route near -120 ps.
+     - serious
+     - A trial of every level through clock tree synthesis and hold repair. The grade's RTL is frozen only when each level's setup slack there covers its release loss with margin.
+     - a trial record for each level with setup slack after placement and after the trial's clock tree against the gate, and the first routed run compared with it
+     - bank met by reuse: setup +77.4 ps at SS and hold +3.7 ps at FF at 909 ps on the routed revision B database (timing-only sign-off run). Dispatch and top planned
+   * - G4
+     - The slot of 75,300 um2 over a height of 215.46 um allows 1.72 um more width. A bank rebuilt at exactly 53% is 0.77 um wider and a dispatch at exactly 52% 0.66 um wider, so the top reaches 75,405 um2 before any growth for timing.
+     - moderate
+     - The bank keeps the routed outline of revision B, the dispatch grows only as far as the slot allows unless a channel narrows, timing is closed with threshold-voltage swaps before upsizing, and the top's width is projected from the trial.
+     - floorplan check and the die-area and aspect goals of the grade's top, on the projected top and on the routed top
+     - planned
+   * - G5
+     - The plan held that a third reset stage in the dispatch would make req_ready rise too late. The port logic takes its reset from the top's own synchronizer, so it would not. The rule that matters is that no port accepts a transfer while the partition behind it is in reset.
+     - minor
+     - Two stages leave the port logic's reset and the rise of req_ready and upd_ready as in the release. Each further stage moves the port logic's release one cycle later, and req_ready and upd_ready must still rise by the 8th core_clk edge after core_rst_n rises.
+     - bench test=reset_core and test=reset_both, four-state reset simulation on the grade's RTL and netlists
+     - planned

@@ -899,6 +899,160 @@ Each view is compared with an independent flat session that times the same annot
 
 The view's clock-to-output is exact at the output wire's own load. Its load term is the driver's lumped table, while a load X at the far end of a wire of resistance R adds up to R x X (the Elmore increment) to the flat arrival. The tolerance of each output is R x X plus 1.0 ps, with R the sum of the output net's resistors in the top's SPEF and X the constraints' load (5 fF, and 10 fF on upd_ready). The 1.0 ps covers the interpolation between the table's index points, which was at most 0.45 ps when measured on flat timing at the two index points around each output's load. The late view is held to the latest flat arrival and the early view to the earliest, each within that tolerance. The early table is measured at its index points, so it must also repeat the flat early arrival there within 0.01 ps.
 
+1.1 GHz grade
+-------------
+
+The 1.1 GHz grade runs core_clk at 909 ps in func. Setup is checked at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF. Every other target holds in absolute terms: the 30 ps setup and 8 ps hold uncertainty, insertion delay at most 595 ps and skew at most 100 ps, the outside delays of 400, 450 and 550 ps at the top's pins and 5 ns on the ring, scan shift and ring_clk at 100 MHz, SLVT at most 25% at each level, the routing layers, static IR drop of 3% per rail (2.0% at the top and 1.0% in each partition), 53% utilization in the bank and 52% in the dispatch, and at least 500 lookups accepted per 1,000 cycles, which is 550 million lookups a second.
+
+The grade is a new mask set and carries the function of revision B. Release 1.1 stays buildable and unchanged. The grade's RTL is rtl/ with the revision B patch and then the grade's patch (eco/f1100/rtl.patch) applied to a copy, which make f1100-rtl writes to build/f1100/rtl. The netlists and layouts of release 1.1 are therefore not touched. Each level is signed off in func and shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - level
+     - configuration
+     - limits
+   * - bank
+     - signoff/fib_bank_f1100.toml
+     - signoff/fib_bank_f1100.limits.toml
+   * - dispatch
+     - signoff/fib_dispatch_f1100.toml
+     - signoff/fib_dispatch_f1100.limits.toml
+   * - top
+     - signoff/fib_top_f1100.toml
+     - signoff/fib_top_f1100.limits.toml
+
+RTL changes
+~~~~~~~~~~~
+
+The grade changes two modules, for the path classes below that fail at 909 ps. The slack at 1.0 ns is at SS from the release sign-off and flat timing, and the slack at 909 ps is estimated from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 20 14 14
+
+   * - module
+     - path class
+     - slack at 1.0 ns
+     - at 909 ps
+     - change
+   * - fib_skid_buffer
+     - upd_valid into the update buffer's clock-gate enable
+     - +44.2 ps (top), +39.3 ps (flat)
+     - about -52 ps (flat)
+     - port register without clock gate
+   * - fib_skid_buffer
+     - rsp_ready into the result buffer's clock-gate enable
+     - +64.8 ps
+     - about -26 ps
+     - port register without clock gate
+   * - fib_skid_buffer
+     - req_valid into the request buffer's clock-gate enable
+     - +77.9 ps
+     - about -13 ps
+     - port register without clock gate
+   * - fib_dispatch
+     - rst_n pin through the reset fan-out
+     - +48.6 ps
+     - about -42 ps
+     - registered and replicated reset
+
+In fib_skid_buffer, which holds the top's request, update and result port registers, the output register stays the first entry of the skid buffer and keeps the handshake, but it has no clock gate. It loads every cycle through a hold multiplexer. The levels before the last are selected by flops (skid_valid, out_valid), and the last level by out_ready alone. For the request and update ports out_ready is the registered permit. For the result port it is the rsp_ready pin, which is not registered, because the output register must change at the edge of a transfer. A registered ready would send a result twice or skip one. req_valid and upd_valid reach only the D pins of the valid and ready flops (out_valid, skid_valid and in_ready). The skid entry keeps a clock gate, whose enable is ~skid_valid, so the entry loads whenever it is empty.
+
+In fib_dispatch, rst_n is registered at the pin (pin_rst_n) and spread through seven replicated reset flops (region_rst_n), one for each region: the input registers with the permissions and status, the lookup buffer, the issue window, the update merge, the crossbar, the credit counters and the reorder buffer.
+
+No stage is added between the pins and the issue window. The latency without conflicts stays 13 cycles, and the handshake at every port is unchanged.
+
+Resets in the grade
+~~~~~~~~~~~~~~~~~~~
+
+The two reset stages delay the dispatch's entry into reset and its release by two cycles each, so the dispatch enters and leaves reset two cycles after partition_rst_n. The top's port logic still leaves reset two cycles after partition_rst_n, at the same edge as the dispatch and never before it. No port accepts a transfer while the dispatch is in reset. These rows of the reset table (Resets) move, and the others stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - event
+     - release
+     - grade
+   * - dispatch in reset
+     - 3rd after core_rst_n falls
+     - 5th after the fall
+   * - dispatch out of reset
+     - 3rd after core_rst_n rises, first active edge the 4th
+     - 5th after the rise, first active edge the 6th
+
+req_ready and upd_ready rise at the 6th core_clk edge after core_rst_n rises, as in the release, and must do so by the 8th. For two cycles after the banks and the port logic enter reset the dispatch still runs. What it sends them in those cycles is dropped, and its own reset then restores every credit. The minimum reset lengths are unchanged, because the stages delay the dispatch's reset without shortening it. Each further stage would move the port logic's release one cycle later.
+
+Latency under updates
+~~~~~~~~~~~~~~~~~~~~~
+
+The bound of Worst-case latency under updates is the latency without conflicts, plus 111 cycles, plus five cycles for each request that can wait ahead of the issue window (13 + 111 + 5 x 9 = 169). The grade adds no request-path cycle and no place where a request can wait, so the bound stays 169. One more request-path cycle would give 170, and a stage that holds a request 175. Either would need the number of waiting requests limited through req_ready.
+
+Floorplan at 909 ps
+~~~~~~~~~~~~~~~~~~~
+
+The bank is the routed revision B bank, reused as it is with its outline and views, provided that it passes at 909 ps. The dispatch's outline follows its own cell area at 52%. The top keeps the release's slot on the chip, which allows a die of at most 75,300 um2 with an aspect ratio of 1.55 to 1.65 and every port on its side. The release top is 347.760 um by 215.460 um, so it can grow by 1.72 um of width.
+
+Timing is closed with threshold-voltage swaps before upsizing. The top's width is projected from the trial (Trial gate) before the RTL is frozen. The trial has not been run, so no projection is given yet.
+
+Clocks and budgets at 909 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release's clock trees and balance scheme are kept. Insertion delay stays at most 595 ps and skew at most 100 ps, split as in Clocking.
+
+Between the partitions each side keeps 404 ps for its part of a port path, after the 30 ps setup uncertainty. The outside delay of 475 ps on a partition port is the other side's 404 ps, the 30 ps uncertainty and 40 ps for channel wire and skew between levels, rounded up from 474 ps. This is the release's rule (450 ps inside and 520 ps outside at 1 ns) applied to 909 ps. At the top's pins the outside delays stay 400, 450 and 550 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ports
+     - outside delay
+     - period less outside delay
+     - inside, after 30 ps uncertainty
+   * - partition ports (bank and dispatch)
+     - 475 ps
+     - 434 ps
+     - 404 ps
+   * - request (req_*)
+     - 400 ps
+     - 509 ps
+     - 479 ps
+   * - result (rsp_*)
+     - 450 ps
+     - 459 ps
+     - 429 ps
+   * - update (upd_*)
+     - 550 ps
+     - 359 ps
+     - 329 ps
+
+Trial gate
+~~~~~~~~~~
+
+The first run of the grade is a trial of every level through clock tree synthesis and hold repair on the release's floorplan, with the scan flops, clock gates, OCV and uncertainty in. Its paths are read by class, setup at SS and hold at FF. The grade's RTL is frozen only when each level's setup slack at that stage covers, with margin, the setup slack that the level lost between placement and routing in the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - level
+     - lost in the release, placement to routing
+     - grade
+   * - bank
+     - 41 ps
+     - met by reuse
+   * - dispatch
+     - 76 ps
+     - trial planned
+   * - top
+     - 91 ps
+     - trial planned
+
+The bank meets the gate by reuse, because its routed database already carries the cost of routing. The routed revision B database was timed at 909 ps in a timing-only sign-off run (checks lock, parasitics, electrical, slack, corners, exceptions, clocks, constrained and sdc), which gave setup +77.4 ps at SS and hold +3.7 ps at FF, and every one of those checks passed. The full sign-off of fib_bank_f1100 is planned.
+
 Sign-off targets
 ----------------
 

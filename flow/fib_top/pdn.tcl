@@ -140,6 +140,6 @@ if {$missed || !$count} {
 puts "pdn: $count feed points on the M9 straps"
 
 # sign-off reads the committed copy of the bump list, which must match this die
-if {[catch {exec cmp $sources signoff/fib_top.bumps.toml}]} {
-  error "pdn: signoff/fib_top.bumps.toml differs from the bumps of this die, write it again with flow/fib_top/bumps.py"
+if {[catch {exec cmp $sources signoff/$level.bumps.toml}]} {
+  error "pdn: signoff/$level.bumps.toml differs from the bumps of this die, write it again with flow/fib_top/bumps.py"
 }

@@ -1,0 +1,65 @@
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# core_clk
+set period 909
+if {$mode eq "shift"} {
+  set period 10000
+}
+create_clock -name core_clk -period $period [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# test modes
+if {$mode eq "func"} {
+  # capture: scan_en low selects D on every scan flop
+  set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode eq "shift"} {
+  # shift: scan_en high for the whole shift selects SI and opens every clock gate
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# derates
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# probe bus, reset and scan from the neighbouring partitions and the top
+set input_names {probe_* rst_n scan_in[*]}
+if {$mode eq "flow"} {
+  lappend input_names scan_en
+}
+set inputs [get_ports $input_names]
+set outputs [get_ports {resp_* credit_return scan_out[*]}]
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max 3000 $inputs
+  set_output_delay {*}$outside -max 3000 $outputs
+} else {
+  # Each partition keeps 404 ps inside for a port path. The 475 ps outside are the other
+  # side's 404 ps, the setup uncertainty and 40 ps for the channel and the skew between levels,
+  # rounded up, as in the release's 1 ns budget.
+  set_input_delay {*}$outside -max 475 $inputs
+  set_output_delay {*}$outside -max 475 $outputs
+}
+# The hold budget starts at the mean arrival, because the sending flop's clock to output at
+# the fast corner (36 ps for SDFHx1) exceeds the 30 ps of skew allowed between levels.
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# In the flow's own mode scan_en is timed, so that shift paths get hold repair, but it
+# switches only between shift and capture, so its setup check spans ten cycles.
+if {$mode eq "flow"} {
+  set_multicycle_path 10 -setup -from [get_ports scan_en]
+  set_multicycle_path 9 -hold -from [get_ports scan_en]
+}

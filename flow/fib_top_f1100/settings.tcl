@@ -1,0 +1,45 @@
+set design_name fib_top
+
+# partition views of the 1.1 GHz grade: the revision B bank's final views, which the grade
+# reuses, and the grade's dispatch, final or (for the trial) from an earlier stage
+set bank_views build/views_revb/fib_bank
+set dispatch_views build/views_f1100/fib_dispatch_f1100
+if {[info exists ::env(F1100_BANK_VIEWS)]} {
+  set bank_views $::env(F1100_BANK_VIEWS)
+}
+if {[info exists ::env(F1100_DISPATCH_VIEWS)]} {
+  set dispatch_views $::env(F1100_DISPATCH_VIEWS)
+}
+set macro_lefs [list $bank_views.lef $dispatch_views.lef]
+set macro_libs {}
+foreach views [list $bank_views $dispatch_views] {
+  lappend macro_libs [dict create \
+    slow ${views}_slow.lib \
+    fast ${views}_fast.lib \
+    typical ${views}_typ.lib]
+}
+
+# floorplan margins in um, row_channel as an upper bound
+set edge_margin 2.0
+set dispatch_channel 8.0
+set row_channel 12.0
+set south_margin 12.0
+set macro_halo_x 1.08
+set macro_halo_y 1.08
+set macro_orients {R0 MX MY R180}
+
+# repair: the inputs' hold paths need more buffers than the resizer's default share
+set hold_buffer_percent 60
+
+# routing
+set max_routing_layer M7
+
+# chip bump array on M9, VDD and VSS offset diagonally
+set bump_pitch 40.0
+set bump_offset 20.0
+set bump_first 10.0
+set bump_pad 16.0
+set bump_strap_spread 5.0
+
+# placement
+set place_density 0.45
