@@ -58,8 +58,8 @@ build/fib_top_f1100/stamps/synth: $(F1100_RTL)
 
 # Trial views of the grade's dispatch from its repair stage, one corner a session.
 F1100_TRIAL_VIEWS := build/fib_top_f1100/abstracts
-$(call stamp_rule,build/fib_top_f1100/stamps/views_fib_dispatch_f1100,flow/fib_top/abstract.tcl flow/common/flow.tcl \
-  flow/fib_dispatch_f1100/settings.tcl flow/fib_dispatch_f1100/fib_dispatch_f1100.sdc mk/f1100.mk)
+$(eval $(call stamp_rule,build/fib_top_f1100/stamps/views_fib_dispatch_f1100,flow/fib_top/abstract.tcl flow/common/flow.tcl \
+  flow/fib_dispatch_f1100/settings.tcl flow/fib_dispatch_f1100/fib_dispatch_f1100.sdc mk/f1100.mk))
 
 $(F1100_TRIAL_VIEWS)/fib_dispatch_f1100.lef $(F1100_TRIAL_VIEWS)/fib_dispatch_f1100_slow.lib $(F1100_TRIAL_VIEWS)/fib_dispatch_f1100_slow.latency &: \
     $(call stage_file,fib_dispatch_f1100,repair) build/fib_top_f1100/stamps/views_fib_dispatch_f1100
@@ -83,5 +83,77 @@ synth-top-f1100: build/fib_top_f1100/1_synth.v
 # the trial of the top through its clock tree and repair, on the dispatch's trial views
 trial-top-f1100: $(foreach corner,slow fast typ,$(F1100_TRIAL_VIEWS)/fib_dispatch_f1100_$(corner).lib) $(F1100_TRIAL_VIEWS)/fib_dispatch_f1100.lef
 	$(MAKE) --no-print-directory $(call stage_file,fib_top_f1100,repair) F1100_DISPATCH_VIEWS=$(F1100_TRIAL_VIEWS)/fib_dispatch_f1100
+
+# f1100_route_rules(level, design): fill, final database, DEF, netlist, parasitics, SDC and
+# the GDS, whose top cell keeps the design's name
+define f1100_route_rules
+$(call stamp_rule,build/$(1)/stamps/final,$(call stage_inputs,$(1),final))
+
+build/$(1)/final.odb: $(call stage_file,$(1),drt) build/$(1)/stamps/final
+	@echo "$(1): final"
+	@LEVEL=$(1) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(call stage_script,$(1),final) \
+	  > build/$(1)/logs/final.log 2>&1 \
+	  || { tail -n 30 build/$(1)/logs/final.log; exit 1; }
+	@grep -E '^(flow|backend|clock): ' build/$(1)/logs/final.log || true
+build/$(1)/final.v build/$(1)/final.def build/$(1)/final.spef build/$(1)/final.sdc: build/$(1)/final.odb ;
+endef
+
+$(eval $(call f1100_route_rules,fib_dispatch_f1100))
+$(eval $(call f1100_route_rules,fib_top_f1100))
+
+build/fib_dispatch_f1100/final.gds: build/fib_dispatch_f1100/final.odb flow/common/stream.py
+	@echo "fib_dispatch_f1100: gds"
+	@$(PYTHON_EXE) flow/common/stream.py --def build/fib_dispatch_f1100/final.def --top fib_dispatch \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(CELL_LEFS) --gds $(CELL_GDS) --out $@ \
+	  > build/fib_dispatch_f1100/logs/gds.log 2>&1 || { tail -n 30 build/fib_dispatch_f1100/logs/gds.log; exit 1; }
+
+# views of the grade's dispatch for its top, one corner a session, as the release's are made
+$(F1100_VIEW_DIR)/fib_dispatch_f1100.lef $(F1100_VIEW_DIR)/fib_dispatch_f1100_slow.lib $(F1100_VIEW_DIR)/fib_dispatch_f1100_slow.latency &: \
+    build/fib_dispatch_f1100/final.odb flow/common/views.tcl
+	@mkdir -p $(F1100_VIEW_DIR)
+	@LEVEL=fib_dispatch_f1100 CORNER=slow VIEW_DIR=$(F1100_VIEW_DIR) $(OPENROAD) -exit -no_init flow/common/views.tcl \
+	  > build/fib_dispatch_f1100/logs/views_slow.log 2>&1 || { tail -n 30 build/fib_dispatch_f1100/logs/views_slow.log; exit 1; }
+
+$(F1100_VIEW_DIR)/fib_dispatch_f1100_%.lib $(F1100_VIEW_DIR)/fib_dispatch_f1100_%.latency: build/fib_dispatch_f1100/final.odb flow/common/views.tcl
+	@mkdir -p $(F1100_VIEW_DIR)
+	@LEVEL=fib_dispatch_f1100 CORNER=$* VIEW_DIR=$(F1100_VIEW_DIR) $(OPENROAD) -exit -no_init flow/common/views.tcl \
+	  > build/fib_dispatch_f1100/logs/views_$*.log 2>&1 || { tail -n 30 build/fib_dispatch_f1100/logs/views_$*.log; exit 1; }
+
+$(foreach suffix,gds v spef sdc,$(eval $(F1100_VIEW_DIR)/fib_dispatch_f1100.$(suffix): build/fib_dispatch_f1100/final.$(suffix) ; \
+  @mkdir -p $(F1100_VIEW_DIR) && cp $$< $$@))
+
+F1100_DISPATCH_FILES := $(foreach suffix,lef gds v spef sdc,$(F1100_VIEW_DIR)/fib_dispatch_f1100.$(suffix)) \
+  $(foreach corner,slow fast typ,$(F1100_VIEW_DIR)/fib_dispatch_f1100_$(corner).lib $(F1100_VIEW_DIR)/fib_dispatch_f1100_$(corner).latency)
+F1100_BANK_FILES := $(foreach suffix,lef gds v spef sdc,$(REVB_VIEW_DIR)/fib_bank.$(suffix)) \
+  $(foreach corner,slow fast typ,$(REVB_VIEW_DIR)/fib_bank_$(corner).lib $(REVB_VIEW_DIR)/fib_bank_$(corner).latency)
+
+# the top's GDS with the revision B bank and the grade's dispatch merged in
+build/fib_top_f1100/final.gds: build/fib_top_f1100/final.odb $(REVB_VIEW_DIR)/fib_bank.lef build/fib_bank_revb/final.gds \
+    $(F1100_VIEW_DIR)/fib_dispatch_f1100.lef build/fib_dispatch_f1100/final.gds flow/common/stream.py flow/fib_top/place_blocks.py
+	@echo "fib_top_f1100: gds"
+	@$(PYTHON_EXE) flow/common/stream.py --def build/fib_top_f1100/final.def --top fib_top \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(CELL_LEFS) $(SRAM_LEF) $(REVB_VIEW_DIR)/fib_bank.lef \
+	  $(F1100_VIEW_DIR)/fib_dispatch_f1100.lef --gds $(CELL_GDS) build/fib_bank_revb/final.gds build/fib_dispatch_f1100/final.gds \
+	  --black-box 'fakeram_256x128' --out $@ > build/fib_top_f1100/logs/gds.log 2>&1 \
+	  || { tail -n 30 build/fib_top_f1100/logs/gds.log; exit 1; }
+	@$(PYTHON_EXE) flow/fib_top/place_blocks.py --def build/fib_top_f1100/final.def --gds $@ --top fib_top \
+	  --blocks fib_bank fib_dispatch >> build/fib_top_f1100/logs/gds.log 2>&1 \
+	  || { tail -n 30 build/fib_top_f1100/logs/gds.log; rm -f $@; exit 1; }
+
+.PHONY: route-dispatch-f1100 views-f1100 route-top-f1100 signoff-bank-f1100 signoff-dispatch-f1100 signoff-top-f1100
+
+route-dispatch-f1100: build/fib_dispatch_f1100/final.gds
+views-f1100: $(F1100_DISPATCH_FILES)
+route-top-f1100: build/fib_top_f1100/final.gds
+
+# sign-off of the grade: the revision B bank as it is, the grade's dispatch and top
+signoff-bank-f1100: $(REVB_BANK)/final.gds $(F1100_RTL)
+	$(SIGNOFF) run signoff/fib_bank_f1100.toml -j $(PARTITION_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fib_bank_f1100
+
+signoff-dispatch-f1100: build/fib_dispatch_f1100/final.gds $(F1100_RTL)
+	$(SIGNOFF) run signoff/fib_dispatch_f1100.toml -j $(PARTITION_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fib_dispatch_f1100
+
+signoff-top-f1100: build/fib_top_f1100/final.gds $(F1100_BANK_FILES) $(F1100_DISPATCH_FILES) $(F1100_RTL)
+	$(SIGNOFF) run signoff/fib_top_f1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fib_top_f1100
 
 .DEFAULT_GOAL := $(f1100_saved_goal)

@@ -306,6 +306,49 @@ dict for {name old_net} $srams {
   }
 }
 
+# the clock gate above a clock cell, or none
+proc gate_above {inst} {
+  set source $inst
+  while {1} {
+    set driver [driver_iterm [[clock_input $source] getNet]]
+    if {$driver eq ""} {
+      return ""
+    }
+    set source [$driver getInst]
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      return $source
+    }
+  }
+}
+
+# Where every leaf under a clock gate is early, the delay goes in front of the gate instead
+# of in front of each leaf, so that the gate is clocked later and its enable gets the time.
+# Only levels that set hoist_gate_delay do this; the others return no leaf.
+proc hoist_gate_delays {leaves delayed} {
+  if {![info exists ::hoist_gate_delay] || !$::hoist_gate_delay} {
+    return {}
+  }
+  set by_gate {}
+  dict for {leaf times} $leaves {
+    set inst [$::block findInst $leaf]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gate [gate_above $inst]
+    if {$gate ne ""} {
+      dict lappend by_gate [$gate getName] $leaf
+    }
+  }
+  set hoisted {}
+  dict for {gate gate_leaves} $by_gate {
+    if {[llength [lmap leaf $gate_leaves {expr {[dict exists $delayed $leaf] ? $leaf : [continue]}}]] == [llength $gate_leaves]} {
+      add_clock_delay [[$::block findInst $gate] findITerm CLK]
+      lappend hoisted {*}$gate_leaves
+    }
+  }
+  return $hoisted
+}
+
 # The gated queue subtrees spread over the whole east region, and their leaves arrive up
 # to 55 ps apart. Every leaf that is early against the latest one gets delay buffers at its
 # input. The target stays that of the first round, because a delayed leaf can overshoot it
@@ -319,6 +362,11 @@ for {set round 0} {$round < 6} {incr round} {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     if {$target - $mean > max($leaf_tolerance, $buffer_delay / 2)} {
       dict set delayed $leaf $mean
+    }
+  }
+  set hoisted [hoist_gate_delays $leaves $delayed]
+  dict for {leaf mean} $delayed {
+    if {$leaf ni $hoisted} {
       add_leaf_delay [$block findInst $leaf]
     }
   }

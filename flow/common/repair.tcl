@@ -19,8 +19,11 @@ set hold_buffer_option {}
 if {[info exists hold_buffer_percent]} {
   set hold_buffer_option [list -max_buffer_percent $hold_buffer_percent]
 }
+if {![info exists setup_repair_margin]} {
+  set setup_repair_margin 20
+}
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -repair_tns 100 -setup_margin 20
+repair_timing -setup -repair_tns 100 -setup_margin $setup_repair_margin
 repair_timing -hold -hold_margin 15 {*}$hold_buffer_option
 detailed_placement
 optimize_mirroring

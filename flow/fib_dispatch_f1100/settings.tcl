@@ -18,3 +18,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # routing
 set max_routing_layer M6
+
+# The clock gates sit 150 to 180 ps ahead of their registers in the release's tree, which
+# at 909 ps leaves their enables the worst paths. Delay that every leaf of a gate needs
+# goes in front of the gate, and repair works on every path within 100 ps.
+set hoist_gate_delay 1
+set setup_repair_margin 100

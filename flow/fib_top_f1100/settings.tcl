@@ -43,3 +43,6 @@ set bump_strap_spread 5.0
 
 # placement
 set place_density 0.45
+
+# repair works on every path within 100 ps at 909 ps
+set setup_repair_margin 100
