@@ -29,7 +29,10 @@ f1100-lint: $(F1100_RTL)
 
 # The grade's dispatch: the release's flow on the grade's RTL and constraints, in
 # build/fib_dispatch_f1100, with the release's floorplan, pin and grid scripts.
-$(eval $(call level_rules,fib_dispatch_f1100,$(F1100_RTL)))
+# The dispatch's synthesis follows the files of its own hierarchy, so that a change to the
+# top's port logic leaves it as it is.
+F1100_DISPATCH_RTL := $(shell $(PYTHON) scripts/design_files.py designs/fib_dispatch_f1100.json)
+$(eval $(call level_rules,fib_dispatch_f1100,$(F1100_DISPATCH_RTL)))
 build/fib_dispatch_f1100/stamps/synth: $(F1100_RTL)
 # a grade stage also reads what the release's stage of its level reads
 $(foreach stage,$(stage_names) final,$(eval fib_dispatch_f1100_$(stage)_reads := $(call stage_inputs,fib_dispatch,$(stage))))

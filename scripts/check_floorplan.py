@@ -56,6 +56,14 @@ class Failed(Exception):
     pass
 
 
+class Settings(dict):
+    """Flow settings by name, and the file that sets them."""
+
+    def __init__(self, path):
+        super().__init__()
+        self.path = path
+
+
 def read_settings(path):
     """The plain 'set name value' lines of a level's settings.tcl, with $name substituted."""
     settings = {}
@@ -116,7 +124,7 @@ def pin_boxes(bterm):
 
 def setting(settings, name, level):
     if name not in settings:
-        raise Failed(f"flow/{level}/settings.tcl sets no {name}")
+        raise Failed(f"{settings.path} sets no {name}")
     return settings[name]
 
 
@@ -573,8 +581,9 @@ def main():
     settings_path = args.settings or f"flow/{args.level}/settings.tcl"
     try:
         # the common flow's defaults, then the level's own settings
-        settings = {name: value for name, value in read_settings("flow/common/flow.tcl").items()
-                    if name in ("macro_orients",)}
+        settings = Settings(settings_path)
+        settings.update({name: value for name, value in read_settings("flow/common/flow.tcl").items()
+                         if name in ("macro_orients",)})
         settings.update(read_settings(settings_path))
     except OSError as error:
         print(f"FAIL settings: {error}")

@@ -2,6 +2,7 @@
 """Flat timing of the linked levels in sta, one session a corner (scripts/flat_timing.tcl)."""
 
 import argparse
+import json
 import os
 import subprocess
 import sys
@@ -70,11 +71,21 @@ def main():
     parser.add_argument("--sta", default="sta")
     args = parser.parse_args()
 
-    top, _ = args.top
+    top, top_dir = args.top
     sdc = args.sdc or f"flow/{top}/{top}.sdc"
     if not Path(sdc).is_file():
         print(f"flat: FAIL constraints {sdc} missing")
         return 1
+
+    # The grade keeps the release's module names, so the default names the release's
+    # constraints. Where the top's folder is a sign-off run, they must be the ones it read.
+    report = Path(top_dir) / "report.json"
+    if report.is_file():
+        read = sorted(name for name in json.loads(report.read_text()).get("inputs", {}) if name.endswith(".sdc"))
+        if read and os.path.normpath(sdc) not in read:
+            print(f"flat: FAIL constraints {sdc}, but the sign-off run in {top_dir} read {' '.join(read)}")
+            return 1
+
     args.out.mkdir(parents=True, exist_ok=True)
 
     results = [run_corner(corner, args, [args.top, *args.partition], sdc, args.out) for corner in args.corners]

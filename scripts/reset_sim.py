@@ -19,9 +19,9 @@ NETLISTS = ["build/fib_top/final.v", "build/fib_bank/final.v", "build/fib_dispat
 GATE_MODEL = os.path.join(KIT_MODELS, "asap7sc7p5t_SEQ_RVT_TT_220101.v")
 
 
-def rtl_sources(out, drop_reset):
+def rtl_sources(design, out, drop_reset):
     """The top's RTL, or a copy in which the first synchronous reset of one file never acts."""
-    with open(os.path.join(ROOT, "designs/fib_top.json")) as file:
+    with open(os.path.join(ROOT, design)) as file:
         files = json.load(file)["files"]
     if not drop_reset:
         return files, None
@@ -51,6 +51,11 @@ def main():
     parser = argparse.ArgumentParser(description="Four-state reset simulation of fib_top in Icarus.")
     parser.add_argument("--view", choices=["rtl", "partitions", "netlist"], default="rtl",
                         help="the RTL, the top's RTL with the partitions' final netlists, or every final netlist")
+    parser.add_argument("--design", default="designs/fib_top.json", help="design description that lists the RTL")
+    parser.add_argument("--netlist", default=NETLISTS[0], help="the top's final netlist")
+    parser.add_argument("--bank-netlist", default=NETLISTS[1])
+    parser.add_argument("--dispatch-netlist", default=NETLISTS[2])
+    parser.add_argument("--cells", default="build/sim/cells", help="work folder of the kit cell models")
     parser.add_argument("--drop-reset", metavar="RTL_FILE",
                         help="run on a copy of the RTL without the first reset of this file, which must fail")
     parser.add_argument("--out", help="work folder (default build/sim/reset/VIEW)")
@@ -63,17 +68,21 @@ def main():
     try:
         if args.drop_reset and view != "rtl":
             raise Failed("--drop-reset applies to the RTL")
-        netlists = {"rtl": [], "partitions": NETLISTS[1:], "netlist": NETLISTS}[view]
-        absent = [path for path in netlists if not os.path.exists(os.path.join(ROOT, path))]
+        partitions = [args.bank_netlist, args.dispatch_netlist]
+        netlists = {"rtl": [], "partitions": partitions, "netlist": [args.netlist, *partitions]}[view]
+        absent = [path for path in [args.design, *netlists] if not os.path.exists(os.path.join(ROOT, path))]
         if absent:
             raise Failed("missing " + ", ".join(absent))
-        sources, description = rtl_sources(out, args.drop_reset)
+        sources, description = rtl_sources(args.design, out, args.drop_reset)
+        absent = [path for path in sources if not os.path.exists(os.path.join(ROOT, path))]
+        if absent and view != "netlist":
+            raise Failed(f"missing RTL of {args.design}: " + ", ".join(absent))
         if view == "netlist":
             sources = []
         elif view == "partitions":
             sources = [path for path in sources if os.path.basename(path) not in ("fib_bank.sv", "fib_dispatch.sv")]
         if netlists:
-            cells, _ = build_cells(os.path.join(ROOT, "build/sim/cells"), "icarus")
+            cells, _ = build_cells(os.path.join(ROOT, args.cells), "icarus")
             sources = sources + netlists + cells
         else:
             sources = sources + [GATE_MODEL]

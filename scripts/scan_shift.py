@@ -325,7 +325,7 @@ def check_level(args):
         sources[0] = broken
         print(f"scan_shift: {level}: bad input, {description}")
 
-    cells, cell_names = build_cells(os.path.join(ROOT, "build/sim/cells"), args.simulator)
+    cells, cell_names = build_cells(os.path.join(ROOT, args.cells), args.simulator)
     used = set().union(*(item["masters"] for item in netlists)) - {"fib_bank", "fib_dispatch", "fakeram_256x128"}
     unmodelled = sorted(used - cell_names)
     if unmodelled:
@@ -398,6 +398,7 @@ def main():
     parser.add_argument("--dispatch-netlist", default="build/fib_dispatch/final.v")
     parser.add_argument("--dispatch-chains", default="build/fib_dispatch/final_scan_chains")
     parser.add_argument("--out", help="work folder (default build/sim/scan/LEVEL)")
+    parser.add_argument("--cells", default="build/sim/cells", help="work folder of the kit cell models")
     parser.add_argument("--break-chain", choices=["swap", "tie", "enable", "gate"],
                         help="run on a damaged copy of the netlist, which must fail")
     parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator",

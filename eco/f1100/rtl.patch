@@ -104,9 +104,29 @@
        req_ready <= 1'b0;
        upd_ready <= 1'b0;
        event_parity <= 1'b0;
+--- a/rtl/fib_result_buffer.sv
++++ b/rtl/fib_result_buffer.sv
+@@ -98,7 +98,8 @@
+ 
+   // output register at the pins
+   fib_skid_buffer #(
+-    .WIDTH (WIDTH)
++    .WIDTH        (WIDTH),
++    .READY_IS_PIN (1'b1)
+   ) u_skid (
+     .clk       (clk),
+     .rst_n     (rst_n),
 --- a/rtl/fib_skid_buffer.sv
 +++ b/rtl/fib_skid_buffer.sv
-@@ -16,24 +16,19 @@
+@@ -1,5 +1,6 @@
+ module fib_skid_buffer #(
+-  parameter int WIDTH = 1
++  parameter int WIDTH = 1,
++  parameter bit READY_IS_PIN = 1'b0
+ ) (
+   input  logic             clk,
+   input  logic             rst_n,
+@@ -16,24 +17,15 @@
    logic             skid_valid_next;
    logic [WIDTH-1:0] skid_data;
    logic             in_fire;
@@ -115,14 +135,11 @@
 -  logic             skid_load;
 -  logic             main_clk;
 +  logic             fill;
-+  logic [WIDTH-1:0] next_data;
    logic             skid_clk;
  
-+  // 1.1 GHz grade: the output register is the port register at the pins and has no
-+  // clock gate. It loads every cycle through a hold multiplexer, so in_valid reaches
-+  // only the D pins of the valid and ready flops. The last multiplexer level is
-+  // selected by out_ready alone, which can then be a pin (the result port's
-+  // rsp_ready), and the levels before it are selected by flops.
++  // 1.1 GHz grade: the output register is the port register and has no clock gate.
++  // It loads every cycle through a hold multiplexer, so in_valid reaches only the D
++  // pins of the valid and ready flops.
    assign in_fire = in_valid & in_ready;
 -  assign main_free = ~out_valid | out_ready;
 -  assign main_load = main_free & (skid_valid | in_fire);
@@ -136,12 +153,11 @@
 -    end
 -  end
 +  assign fill = skid_valid | in_fire;
-+  assign next_data = skid_valid ? skid_data : in_data;
 +  assign skid_valid_next = out_ready ? 1'b0 : (out_valid & fill);
  
    // handshake state
    always_ff @(posedge clk) begin
-@@ -42,37 +37,25 @@
+@@ -42,37 +34,43 @@
        skid_valid <= 1'b0;
        in_ready <= 1'b0;
      end else begin
@@ -162,10 +178,28 @@
 -    .gated_clk   (main_clk)
 -  );
 +  // port register: loads while it is free (empty, or read this cycle), else holds
-+  always_ff @(posedge clk) begin
-+    out_data <= out_ready ? next_data : (out_valid ? out_data : next_data);
-+  end
++  if (READY_IS_PIN) begin : g_ready_pin
++    // out_ready comes from a pin and selects the last level alone
++    logic [WIDTH-1:0] next_data;
++
++    assign next_data = skid_valid ? skid_data : in_data;
++
++    always_ff @(posedge clk) begin
++      out_data <= out_ready ? next_data : (out_valid ? out_data : next_data);
++    end
++  end else begin : g_ready_flop
++    // every select is a flop, so the input data enters at the last level
++    logic free;
++    logic take_input;
  
++    assign free = out_ready | ~out_valid;
++    assign take_input = free & ~skid_valid;
++
++    always_ff @(posedge clk) begin
++      out_data <= take_input ? in_data : (free ? skid_data : out_data);
++    end
++  end
++
 +  // skid entry: loads whenever it is empty, so its gate's enable is a flop
    fib_clock_gate u_skid_gate (
      .clk         (clk),

@@ -16,7 +16,6 @@ foreach file [library_files slow] {
 read_db $::env(SOURCE)
 set_wire_rc_layers
 read_constraints
-estimate_parasitics -placement
 
 # A placed database has no clock tree yet, so its views take the planned internal
 # latency from clock pin to register and are estimates until the tree is built.
@@ -28,6 +27,11 @@ if {$built} {
   set_clock_latency $planned_latency [get_clocks core_clk]
 }
 set_clock_latency -source 0 [all_clocks]
+
+# Wires are estimated once the clock is propagated. Estimated before, a built tree's nets
+# take no clock parasitics, and the dispatch's trial view read 235.5 ps of register latency
+# where its own stage reported 302.0 ps.
+estimate_parasitics -placement
 
 write_timing_model -library_name ${level}_$corner $out_dir/${level}_$corner.lib
 
