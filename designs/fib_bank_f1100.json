@@ -36,6 +36,7 @@
       "build/f1100/rtl/fib_reorder_entry.sv",
       "build/f1100/rtl/fib_reorder_buffer.sv",
       "build/f1100/rtl/fib_dispatch.sv",
+      "build/f1100/rtl/fib_port_select.sv",
       "build/f1100/rtl/fib_skid_buffer.sv",
       "build/f1100/rtl/fib_result_buffer.sv",
       "build/f1100/rtl/fib_reset_control.sv",

@@ -5,9 +5,13 @@ f1100_saved_goal := $(.DEFAULT_GOAL)
 # that release 1.1's sources, netlists and layouts stay as they are.
 F1100_RTL_PATCH ?= eco/f1100/rtl.patch
 F1100_DIR := build/f1100
-F1100_RTL := $(addprefix $(F1100_DIR)/rtl/,$(notdir $(RTL_SOURCES)))
+# the grade's patch adds fib_port_select.sv
+F1100_RTL := $(addprefix $(F1100_DIR)/rtl/,$(notdir $(RTL_SOURCES)) fib_port_select.sv)
 
 .PHONY: f1100-rtl f1100-lint
+
+# the port select cell's kit model
+KIT_AO_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 
 $(F1100_RTL) &: $(RTL_SOURCES) $(REVB_RTL_PATCH) $(F1100_RTL_PATCH)
 	@rm -rf $(F1100_DIR)/rtl
@@ -24,7 +28,7 @@ f1100-lint: $(F1100_RTL)
 	@mkdir -p $(F1100_DIR)/lint
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-fatal --timescale 1ns/1ps \
 	  --top-module fib_top $$($(PYTHON) scripts/design_files.py designs/fib_top_f1100.json) \
-	  tb/models/fakeram_256x128.sv $(KIT_SEQ_MODEL) > $(F1100_DIR)/lint/verilator.log 2>&1
+	  tb/models/fakeram_256x128.sv $(KIT_SEQ_MODEL) $(KIT_AO_MODEL) > $(F1100_DIR)/lint/verilator.log 2>&1
 	@! grep -E '^%(Warning|Error)' $(F1100_DIR)/lint/verilator.log | grep -v asap7sc7p5t
 
 # The grade's dispatch: the release's flow on the grade's RTL and constraints, in

@@ -17,6 +17,7 @@ NETLISTS = ["build/fib_top/final.v", "build/fib_bank/final.v", "build/fib_dispat
 
 # the RTL's clock gates are kit cells
 GATE_MODEL = os.path.join(KIT_MODELS, "asap7sc7p5t_SEQ_RVT_TT_220101.v")
+SELECT_MODEL = os.path.join(KIT_MODELS, "asap7sc7p5t_AO_RVT_TT_201020.v")
 
 
 def rtl_sources(design, out, drop_reset):
@@ -86,6 +87,9 @@ def main():
             sources = sources + netlists + cells
         else:
             sources = sources + [GATE_MODEL]
+            # the grade's port select is a kit AND-OR cell
+            if any("AO22x2_ASAP7_75t_R" in open(os.path.join(ROOT, path)).read() for path in sources[:-1]):
+                sources.append(SELECT_MODEL)
         if description:
             print(f"reset_sim: bad input, {description}")
 

@@ -1,4 +1,4 @@
-# written by flow/fib_top/bumps.py for a die of 347.760 x 215.460 um
+# written by flow/fib_top/bumps.py for a die of 348.192 x 215.460 um
 [power]
 sources.VDD = [
   ["M9", 5.000, 5.000],

@@ -157,7 +157,7 @@
  
    // handshake state
    always_ff @(posedge clk) begin
-@@ -42,37 +34,43 @@
+@@ -42,37 +34,58 @@
        skid_valid <= 1'b0;
        in_ready <= 1'b0;
      end else begin
@@ -183,20 +183,35 @@
 +    logic [WIDTH-1:0] next_data;
 +
 +    assign next_data = skid_valid ? skid_data : in_data;
-+
+ 
 +    always_ff @(posedge clk) begin
 +      out_data <= out_ready ? next_data : (out_valid ? out_data : next_data);
 +    end
 +  end else begin : g_ready_flop
 +    // every select is a flop, so the input data enters at the last level
-+    logic free;
-+    logic take_input;
- 
++    logic             free;
++    logic             take_input;
++    logic             keep_held;
++    logic [WIDTH-1:0] held_data;
++    logic [WIDTH-1:0] next_data;
++
 +    assign free = out_ready | ~out_valid;
 +    assign take_input = free & ~skid_valid;
++    assign keep_held = ~take_input;
++    assign held_data = free ? skid_data : out_data;
++
++    for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_select
++      fib_port_select u_select (
++        .input_bit  (in_data[bit_index]),
++        .take_input (take_input),
++        .held_bit   (held_data[bit_index]),
++        .keep_held  (keep_held),
++        .selected   (next_data[bit_index])
++      );
++    end
 +
 +    always_ff @(posedge clk) begin
-+      out_data <= take_input ? in_data : (free ? skid_data : out_data);
++      out_data <= next_data;
 +    end
 +  end
 +
@@ -220,3 +235,24 @@
    always_ff @(posedge skid_clk) begin
      skid_data <= in_data;
    end
+--- /dev/null
++++ b/rtl/fib_port_select.sv
+@@ -0,0 +1,18 @@
++module fib_port_select (
++  input  logic input_bit,
++  input  logic take_input,
++  input  logic held_bit,
++  input  logic keep_held,
++  output logic selected
++);
++
++  // one AND-OR cell, so that a port pin meets a single gate before its register
++  AO22x2_ASAP7_75t_R u_cell (
++    .A1 (input_bit),
++    .A2 (take_input),
++    .B1 (held_bit),
++    .B2 (keep_held),
++    .Y  (selected)
++  );
++
++endmodule
