@@ -182,7 +182,7 @@ The status column gives what exists now. A status of planned means that the cove
      - serious
      - A trial of every level through clock tree synthesis and hold repair. The grade's RTL is frozen only when each level's setup slack there covers its release loss with margin.
      - a trial record for each level with setup slack after placement and after the trial's clock tree against the gate, and the first routed run compared with it
-     - bank met by reuse: setup +77.4 ps at SS and hold +3.7 ps at FF at 909 ps on the routed revision B database (timing-only sign-off run). Dispatch and top planned
+     - bank met by reuse: setup +92.4 ps at SS and hold +3.7 ps at FF at 909 ps on the routed revision B database (timing-only sign-off run). Dispatch and top planned
    * - G4
      - The slot of 75,300 um2 over a height of 215.46 um allows 1.72 um more width. A bank rebuilt at exactly 53% is 0.77 um wider and a dispatch at exactly 52% 0.66 um wider, so the top reaches 75,405 um2 before any growth for timing.
      - moderate

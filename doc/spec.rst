@@ -926,7 +926,7 @@ The grade is a new mask set and carries the function of revision B. Release 1.1 
 RTL changes
 ~~~~~~~~~~~
 
-The grade changes two modules, for the path classes below that fail at 909 ps. The slack at 1.0 ns is at SS from the release sign-off and flat timing, and the slack at 909 ps is estimated from it.
+The grade changes three modules and adds one, for the path classes below that fail at 909 ps. The slack at 1.0 ns is at SS from the release sign-off and flat timing, and the slack at 909 ps is estimated from it, except for the last row, which the trial measured (run records, Trial of the 1.1 GHz grade).
 
 .. list-table::
    :header-rows: 1
@@ -957,8 +957,15 @@ The grade changes two modules, for the path classes below that fail at 909 ps. T
      - +48.6 ps
      - about -42 ps
      - registered and replicated reset
+   * - fib_port_select (new)
+     - upd_* and req_* pins through the hold multiplexer into the port registers
+     - not a class
+     - -9.0 ps at the trial's repair stage
+     - one AND-OR cell
 
-In fib_skid_buffer, which holds the top's request, update and result port registers, the output register stays the first entry of the skid buffer and keeps the handshake, but it has no clock gate. It loads every cycle through a hold multiplexer. The levels before the last are selected by flops (skid_valid, out_valid), and the last level by out_ready alone. For the request and update ports out_ready is the registered permit. For the result port it is the rsp_ready pin, which is not registered, because the output register must change at the edge of a transfer. A registered ready would send a result twice or skip one. req_valid and upd_valid reach only the D pins of the valid and ready flops (out_valid, skid_valid and in_ready). The skid entry keeps a clock gate, whose enable is ~skid_valid, so the entry loads whenever it is empty.
+In fib_skid_buffer, which holds the top's request, update and result port registers, the output register stays the first entry of the skid buffer and keeps the handshake, but it has no clock gate. It loads every cycle through a hold multiplexer whose selects are flops (skid_valid, out_valid and the registered permit). req_valid and upd_valid reach only the D pins of the valid and ready flops (out_valid, skid_valid and in_ready). The skid entry keeps a clock gate, whose enable is ~skid_valid, so the entry loads whenever it is empty.
+
+The request and update ports take the pin through one AND-OR cell (fib_port_select, an AO22 of the kit) whose other input holds the skid entry or the register itself, so a pin meets a single gate before its register. On the result port (READY_IS_PIN) the last multiplexer level is selected by rsp_ready alone, which is not registered, because the output register must change at the edge of a transfer. A registered ready would send a result twice or skip one.
 
 In fib_dispatch, rst_n is registered at the pin (pin_rst_n) and spread through seven replicated reset flops (region_rst_n), one for each region: the input registers with the permissions and status, the lookup buffer, the issue window, the update merge, the crossbar, the credit counters and the reorder buffer.
 
@@ -995,7 +1002,7 @@ Floorplan at 909 ps
 
 The bank is the routed revision B bank, reused as it is with its outline and views, provided that it passes at 909 ps. The dispatch's outline follows its own cell area at 52%. The top keeps the release's slot on the chip, which allows a die of at most 75,300 um2 with an aspect ratio of 1.55 to 1.65 and every port on its side. The release top is 347.760 um by 215.460 um, so it can grow by 1.72 um of width.
 
-Timing is closed with threshold-voltage swaps before upsizing. The top's width is projected from the trial (Trial gate) before the RTL is frozen. The trial has not been run, so no projection is given yet.
+Timing is closed with threshold-voltage swaps before upsizing. The trial's dispatch is 39.528 um of core wide (41.688 um die) against the release's 39.204 um, because its synthesized area is 3,168.1 um2 against 3,142.4 um2. Its column then snaps one 0.432 um grid step wider, and the top's die is 348.192 um by 215.460 um, 75,021.4 um2 at an aspect of 1.62, within the slot.
 
 Clocks and budgets at 909 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1046,12 +1053,12 @@ The first run of the grade is a trial of every level through clock tree synthesi
      - met by reuse
    * - dispatch
      - 76 ps
-     - trial planned
+     - met: +97.7 ps after the trial's tree and repair
    * - top
      - 91 ps
-     - trial planned
+     - missed: +4.4 ps after the trial's tree and repair
 
-The bank meets the gate by reuse, because its routed database already carries the cost of routing. The routed revision B database was timed at 909 ps in a timing-only sign-off run (checks lock, parasitics, electrical, slack, corners, exceptions, clocks, constrained and sdc), which gave setup +77.4 ps at SS and hold +3.7 ps at FF, and every one of those checks passed. The full sign-off of fib_bank_f1100 is planned.
+The bank meets the gate by reuse, because its routed database already carries the cost of routing. The routed revision B database was timed at 909 ps in a timing-only sign-off run (checks lock, parasitics, electrical, slack, corners, exceptions, clocks, constrained and sdc), which gave setup +92.4 ps at SS and hold +3.7 ps at FF, and every one of those checks passed. The top misses the gate in its port classes, which are limited by the port budgets kept at 909 ps (run records, Trial of the 1.1 GHz grade), and the grade's RTL is frozen with that miss listed.
 
 Sign-off targets
 ----------------

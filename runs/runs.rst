@@ -562,6 +562,66 @@ something are listed after the table.
      - 0
      - 6,728
      - 946.5
+   * - grade trial 1, release clock tree and 20 ps repair margin (909 ps)
+     - fib_dispatch_f1100
+     - trial tree and repair
+     - +31.5
+     - 0
+     - +14.2
+     - -
+     - -
+     - 25,991
+     - 4,142.2
+   * - grade trial 2, gate delay hoisted and 100 ps repair margin (a1c2170)
+     - fib_dispatch_f1100
+     - trial tree and repair
+     - +97.7
+     - 0
+     - +14.7
+     - -
+     - -
+     - 25,537
+     - 4,101.0
+   * - grade trial A, dispatch view latency misread
+     - fib_top_f1100
+     - trial tree and repair
+     - -6.9
+     - -42.7
+     - +14.6
+     - -
+     - -
+     - 6,158
+     - 923.7
+   * - grade trial B, views fixed, input data at the last level
+     - fib_top_f1100
+     - trial tree and repair
+     - -8.2
+     - -21.7
+     - +14.4
+     - -
+     - -
+     - 6,151
+     - 924.8
+   * - grade trial C, AND-OR select and port buffers beside pins (86befca)
+     - fib_top_f1100
+     - trial tree and repair
+     - +4.7
+     - 0
+     - +14.2
+     - -
+     - -
+     - 5,883
+     - 907.1
+   * - grade trial D, C with ungated skid entries and 50 um repeaters
+     - fib_top_f1100
+     - trial tree and repair
+     - -19.6
+     - -44.8
+     - +14.2
+     - -
+     - -
+     - 6,964
+     - 1,019.6
 
 Records
 -------
@@ -578,3 +638,6 @@ Records
   interface and flat timing of both revisions; the top grid against the stack analysis with
   the grid attempts, the first release 1.1 run and its synthesis stop, and the release 1.1
   run.
+- f1100_trial.rst: the 1.1 GHz grade's trial through clock tree and repair, its path classes
+  and the gate. Its rows above give the repair stage's own summary, within 0.8 ps of the
+  path-class reports.
