@@ -163,4 +163,14 @@ signoff-dispatch-f1100: build/fib_dispatch_f1100/final.gds $(F1100_RTL)
 signoff-top-f1100: build/fib_top_f1100/final.gds $(F1100_BANK_FILES) $(F1100_DISPATCH_FILES) $(F1100_RTL)
 	$(SIGNOFF) run signoff/fib_top_f1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fib_top_f1100
 
+# layout pictures of the grade's routed dispatch and top, the top drawn with its partitions
+.PHONY: pictures-f1100
+pictures-f1100: build/fib_dispatch_f1100/final.odb build/fib_top_f1100/final.odb $(REVB_BANK)/final.odb
+	@mkdir -p build/pictures
+	ODB=build/fib_dispatch_f1100/final.odb PNG=build/pictures/fib_dispatch_f1100_routed.png \
+	  $(OPENROAD) -exit -no_init scripts/layout_png.tcl
+	ODB=build/fib_top_f1100/final.odb PNG=build/pictures/fib_top_f1100_routed.png \
+	  PARTITIONS="fib_bank=$(REVB_BANK)/final.odb fib_dispatch=build/fib_dispatch_f1100/final.odb" \
+	  $(OPENROAD) -exit -no_init scripts/layout_png.tcl
+
 .DEFAULT_GOAL := $(f1100_saved_goal)

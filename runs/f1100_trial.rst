@@ -163,3 +163,94 @@ classes, which three changes to the port logic and its placement did not lift ab
 (550 ps and 500 ps outside, no hold budget) with the timer's pessimism on a reference
 register, and the reused bank's scan path. The grade's RTL is frozen at trial C with this
 miss listed.
+
+First routed pass
+-----------------
+
+The grade's dispatch was routed from its second trial (commit a1c2170, RTL of 86befca) and
+the top from trial C on the dispatch's final views (commit 86befca), six threads a stage,
+on the development build that holds the release 1.1 run. Both routed with no DRC marker.
+``signoff run --record`` then ran on the three configurations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - repair
+     - global route
+     - detailed route
+     - final
+     - sign-off
+   * - fib_bank_f1100 (revision B bank)
+     -
+     -
+     -
+     - as routed in release 1.1
+     - SIGNOFF PASS, 27 passed: setup +92.4, hold +3.7
+   * - fib_dispatch_f1100
+     - +97.7 / +14.7
+     - +62.0 / +13.8
+     - +59.7 / +12.9 (71 minutes)
+     - +59.7 / +12.9
+     - SIGNOFF PASS, 26 passed: setup +59.7, hold +12.9
+   * - fib_top_f1100
+     - -6.3 / +13.4
+     - -3.1 / -5.3
+     - -3.3 / +4.6
+     - +3.5 / +1.4 (clock balance and 31 swaps)
+     - SIGNOFF PASS, 29 passed: setup +4.0, hold +1.7
+
+Setup at SS and hold at FF in ps. The top's worst setup path is upd_key[91] into the update
+port register, and its worst hold path req_key[113] into the request skid entry. The top's
+die is 348.192 by 215.460 um (75,021.4 um2, 1.616:1), the dispatch's 41.688 by 201.528 um
+(8,401.3 um2) at 52.1% utilization. Routed cells: dispatch 25,585, top 7,130 (the
+release's 26,417 and 6,728).
+
+The own checks of the grade (make own-checks-f1100, run target by target on this build)
+passed except flat timing:
+
+- floorplan and utilization of the three levels, SLVT share (bank 8.95%, dispatch 14.10%,
+  top 5.50%), the scan shift simulation of all 12 chains of the top and the two of each
+  partition, the four-state reset simulation on the grade's RTL and final netlists in
+  both reset orders, and the stack IR analysis (build/stack_ir_f1100): VDD 5.762 mV
+  (0.823%; top's grid 0.796 mV, bank's 4.966 mV, in u_bank1) and VSS 5.155 mV (0.736%;
+  0.478 and 4.677 mV, in u_bank2) against 3%;
+- flat timing (build/flat_f1100/summary.txt) fails at SS and at FF::
+
+    flat: SS setup_ps -86.7 tns_ps -155.3 hold_ps 3.1 insertion_max_ps 489.7 skew_ps 31.6 reference_offset_ps -3.0 ... unannotated 1 FAIL
+    flat: TT setup_ps 11.2 tns_ps 0.0 hold_ps 5.1 insertion_max_ps 379.7 skew_ps 29.3 reference_offset_ps -0.3 ... unannotated 1 PASS
+    flat: FF setup_ps 71.8 tns_ps 0.0 hold_ps -0.9 insertion_max_ps 323.3 skew_ps 33.8 reference_offset_ps -0.2 ... unannotated 1 FAIL
+
+The failing classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - flat
+     - the top's own sign-off
+     - cause
+   * - scan_in[7] into bank 3's first scan flop
+     - -86.7 (SS setup)
+     - +20 to +25 (the view's 102.9 ps setup at scan_in[1])
+     - the port buffer beside the south pin drives the wire to the upper bank unbuffered; the bank's view takes no account of the slow edge at its pin, and inside the bank the edge costs 197 ps in the first hold buffer
+   * - scan_in[2] into bank 1
+     - -17.4 (SS setup)
+     - the same
+     - the same
+   * - update inputs into the update port register (13 endpoints)
+     - -6.4 (SS setup)
+     - +4.0
+     - the flat run's reference register is a dispatch flop, and the top's own run has the top's registers; the class has no margin in either
+   * - a request input into the request skid entry
+     - -0.9 (FF hold)
+     - +1.7
+     - the same reference difference at FF
+
+One driver in the dispatch (u_dispatch/place2586/Y) has no parasitics in flat timing, which
+the script allows and reports. It was not traced.
+
+The grade's flat timing is therefore not met. The fixes to try next are a buffer beside each
+partition input pin at the far end of a long top-level wire, so that the partitions see a
+sharp edge, and margin on the update and request inputs, where the trial showed the hold
+delay that the 0 ps hold budget calls for.

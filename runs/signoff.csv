@@ -119,6 +119,28 @@ fib_top,setup_slack_ns,0.044223
 fib_top,synth_cells,3713
 fib_top,timed_endpoints,7568
 fib_top,wire_length_um,69690.4
+fib_top_f1100,bench_burst_lookups_per_kcycle,610
+fib_top_f1100,bench_burst_max_latency,46
+fib_top_f1100,bench_gap_first_held_offset,-1
+fib_top_f1100,bench_latency_cycles,13
+fib_top_f1100,bench_lookups_per_kcycle,817
+fib_top_f1100,bench_one_bank_lookups_per_kcycle,500
+fib_top_f1100,bench_replayed_lookups,16
+fib_top_f1100,bench_unfenced_move_misses,0
+fib_top_f1100,cell_area_um2,977.05
+fib_top_f1100,core_area_um2,73945.3
+fib_top_f1100,die_area_um2,75021.4
+fib_top_f1100,die_aspect_ratio,1.61604
+fib_top_f1100,excepted_endpoints,428
+fib_top_f1100,exceptions,8
+fib_top_f1100,hold_slack_ns,0.001705
+fib_top_f1100,max_delays_ns,0.909
+fib_top_f1100,period_ns,0.909
+fib_top_f1100,power_mw,203.372
+fib_top_f1100,setup_slack_ns,0.003963
+fib_top_f1100,synth_cells,4062
+fib_top_f1100,timed_endpoints,7562
+fib_top_f1100,wire_length_um,75556
 fib_top_revb,bench_burst_lookups_per_kcycle,610
 fib_top_revb,bench_burst_max_latency,46
 fib_top_revb,bench_gap_first_held_offset,-1

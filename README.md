@@ -62,6 +62,54 @@ are unchanged):
   that stopped the top's synthesis in the first release 1.1 run (History). The netlists are
   unchanged.
 
+## 1.1 GHz grade (in progress toward release 2.0)
+
+The 1.1 GHz grade runs core_clk at 909 ps with revision B's function (specification, 1.1 GHz
+grade). Its RTL is rtl/ with revision B's patch and then eco/f1100/rtl.patch applied to a
+copy (`make f1100-rtl` writes build/f1100/rtl), so release 1.1's sources, netlists and
+layouts are untouched. The bank is the routed revision B bank, reused as it is. The
+dispatch and the top are built in build/fib_dispatch_f1100 and build/fib_top_f1100 from
+flow/fib_dispatch_f1100 and flow/fib_top_f1100.
+
+All three of the grade's configurations pass sign-off on a development build (the build
+folder of the release 1.1 run, with the grade's levels added to it, six threads a stage).
+These are not yet the results of one `make signoff` on a clean clone. That run, with
+release 1.1's five configurations in the same call (release 2.0), has not been made. Of
+the grade's own checks, flat timing fails (SS setup -86.7 ps, FF hold -0.9 ps) and every
+other passes (runs/f1100_trial.rst, First routed pass).
+
+| configuration | sign-off with --record | setup at SS | hold at FF | run |
+|---|---|---|---|---|
+| fib_bank_f1100 | SIGNOFF PASS (27 passed) | +92.4 ps | +3.7 ps | the revision B bank of the release 1.1 run, timed at 909 ps |
+| fib_dispatch_f1100 | SIGNOFF PASS (26 passed) | +59.7 ps | +12.9 ps | routed at commit a1c2170, RTL of 86befca |
+| fib_top_f1100 | SIGNOFF PASS (29 passed) | +4.0 ps (upd_key into the update port register) | +1.7 ps (req_key into the request skid entry) | routed at commit 86befca on the dispatch's final views |
+
+The grade's RTL differences and the path class that calls for each:
+
+| module | change | class |
+|---|---|---|
+| fib_skid_buffer | the port register (the skid buffer's first entry) has no clock gate and loads every cycle through a hold multiplexer whose selects are flops; the result port's last level is selected by rsp_ready alone (READY_IS_PIN) | req_valid, upd_valid and rsp_ready into the port registers' clock-gate enables |
+| fib_port_select (new) | one AND-OR kit cell between a request or update pin and its port register | update and request inputs through the hold multiplexer (trial B -9.0 ps) |
+| fib_result_buffer | selects the result port's skid buffer with READY_IS_PIN | rsp_ready |
+| fib_dispatch | rst_n registered at the pin and spread through seven replicated region flops | the rst_n pin through the dispatch's reset fan-out |
+
+The latency without conflicts stays 13 cycles and the latency bound under updates stays 169
+(specification, 1.1 GHz grade). The locked testbench passes 16 of 16 runs on the grade's
+RTL at 909 ps: 817 lookups per 1,000 cycles, latency 13, burst latency 46.
+
+The trial of every level through clock tree and repair (runs/f1100_trial.rst) met its gate
+in the dispatch (+97.7 ps against a release loss of 76 ps) and by reuse in the bank, and
+missed it in the top (+4.4 ps against 91 ps). The top's worst classes are its update and
+scan ports, whose outside delays of 550 ps and 500 ps the specification keeps at 909 ps. A
+reference-register port budget carries the 5% derates on both clock paths with no common
+pessimism removed, and the inputs, which have no hold budget outside, need 60 to 70 ps of
+hold delay at FF. Three changes to the port logic and its placement lifted the class from
+-9.0 ps to +4.4 ps, and the routed top signs off at +4.0 ps. The grade's flow adds two level
+settings: delay in front of a clock gate whose leaves are all early (hoist_gate_delay, the
+dispatch) and a 100 ps repair margin (setup_repair_margin, the dispatch and the top).
+
+![routed grade top](runs/fib_top_f1100_routed.png)
+
 ## Targets and measured results
 
 Figures come from the release 1.1 run (build/signoff/CONFIGURATION/report.json, make
@@ -137,9 +185,11 @@ fixed in 02a63ed (runs/closure_runs.rst, First release 1.1 run).
 
 ## RTL freeze
 
-The RTL is frozen as of commit 830f31e (rtl/ has not changed since; the routed runs of this
-pass called for no RTL change). An RTL change after it needs a reason from a report, a review
-or a failing test, written in its commit message and its run record.
+The release's RTL is frozen as of commit 830f31e (rtl/ has not changed since; the routed
+runs of this pass called for no RTL change). The grade's RTL (eco/f1100/rtl.patch) is frozen
+as of commit 86befca, with the top's trial gate missed as listed in the open items. An RTL
+change after either needs a reason from a report, a review or a failing test, written in
+its commit message and its run record.
 
 ## Test command
 
@@ -168,6 +218,12 @@ with the own checks, six threads a stage, the bank and the dispatch side by side
 | `make pictures` | layout pictures of the final databases, the top drawn with its partitions |
 | `make eco-test-bank`, `make eco-test-top` | the ECO stage on a routed level with the trial edit in tests/cases, into build/eco_test |
 | `make revb-rtl` | revision B sources: rtl/ copied to build/revb/rtl with eco/revb/rtl.patch applied |
+| `make f1100-rtl`, `make f1100-lint` | the 1.1 GHz grade's sources in build/f1100/rtl (revision B's patch, then eco/f1100/rtl.patch), and their lint |
+| `make route-dispatch-f1100`, `make views-f1100`, `make route-top-f1100` | the grade's dispatch to GDS, its views, and the grade's top to GDS on the revision B bank's and the grade dispatch's views |
+| `make signoff-bank-f1100`, `make signoff-dispatch-f1100`, `make signoff-top-f1100` | sign-off of the grade's three configurations (in `make signoff`) |
+| `make own-checks-f1100` | the project's own checks on the grade (in `make signoff`) |
+| `make trial-top-f1100` | the grade top through clock tree and repair on the dispatch's repair-stage views |
+| `make pictures-f1100` | layout pictures of the grade's routed dispatch and top |
 
 ## Tools
 
@@ -196,6 +252,28 @@ with the own checks, six threads a stage, the bank and the dispatch side by side
 
 ## Open items and known weaknesses
 
+- 1.1 GHz grade, not done yet: the release 2.0 run (one `make signoff` on a clean clone
+  with release 1.1's five configurations and the grade's three, then `--release` on each and
+  the hand-off), and `make handoff` for the grade, whose views and flat comparison have no
+  rule yet. The grade's figures above come from a development build in which the grade's
+  levels were built stage by stage and with `make -o` on revision B's outputs, whose rules
+  follow file dates (runs/f1100_trial.rst).
+- 1.1 GHz grade, flat timing fails: at SS scan_in[7] into bank 3's first scan flop
+  (-86.7 ps) and scan_in[2] into bank 1 (-17.4 ps), where the bank's view hides the cost of
+  the slow edge that the long top-level wire gives its pin, and the update inputs (13
+  endpoints, -6.4 ps); at FF a request input's hold (-0.9 ps). The top's own sign-off,
+  which times the partitions by their views, passes. One dispatch driver has no
+  parasitics in flat timing (u_dispatch/place2586/Y), not traced.
+- 1.1 GHz grade, trial gate missed in the top (+4.4 ps after the trial's tree and repair
+  against the 91 ps that the release's top lost from placement to routing). Three changes to
+  the port logic and its placement did not lift the update and scan port classes further.
+  The limits are the port budgets kept at 909 ps (550 ps outside on the update port, 500 ps
+  on scan in func mode, no hold budget), the timer's pessimism between a reference register
+  and the capturing one, and the reused bank's 102.9 ps scan_in setup. The routed top signs
+  off with +4.0 ps of setup and +1.7 ps of hold, so little room is left for a change.
+- 1.1 GHz grade: the AND-OR port select is a kit cell instantiated in the RTL, as the clock
+  gates are, so the RTL is tied to the kit. The lint and the reset simulation read its kit
+  model.
 - The sign-off command once failed to start its own mutant bench script ("Text file busy")
   in the revision B top's `--release` run of the release 1.1 run, which ended SIGNOFF
   FAIL; the same run on the same build passed. The error means that the script was still open for
