@@ -254,3 +254,35 @@ The grade's flat timing is therefore not met. The fixes to try next are a buffer
 partition input pin at the far end of a long top-level wire, so that the partitions see a
 sharp edge, and margin on the update and request inputs, where the trial showed the hold
 delay that the 0 ps hold budget calls for.
+
+A second routed top, not kept
+-----------------------------
+
+A repeater halfway along every partition input more than 150 um from its driver was tried on
+the top (flow/fib_top_f1100/place.tcl, not committed), with make -o on every other level and
+flat timing on the flow's own files (FLAT_DIR=build). Detailed placement put two repeaters,
+on bank 3's scan inputs, and not on bank 1's, whose drivers were then within the 150 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first routed pass
+     - with the repeaters
+   * - top's own final stage, setup / hold (ps)
+     - +3.5 / +1.4
+     - -17.1 / -10.8
+   * - flat, scan_in into bank 3 (SS setup)
+     - -86.7
+     - -2.1
+   * - flat, scan_in into bank 1 (SS setup)
+     - -17.4
+     - -69.2
+   * - flat, inputs into the top (SS setup / SS hold)
+     - -6.4 / +3.1
+     - -1.9 / -10.5
+
+The repeater at bank 3 recovered 85 ps in flat timing, which confirms the cause, but the pass
+as a whole was worse, and the committed flow and the sign-off runs above stay at commit
+86befca. The build folder of this session holds this second top, so the next build of the
+grade's top starts again from global placement.

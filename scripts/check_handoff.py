@@ -67,7 +67,7 @@ def check_contents(folder, levels, manifest, faults):
                 faults.append(f"{level}/{name} has no checksum in README.txt")
 
 
-def check_comparisons(folder, revision, manifest, faults):
+def check_comparisons(folder, revision, manifest, faults, view_sdc=None):
     section = re.search(r"^View comparison\n((?:  .*\n)*)", manifest, re.M)
     paths = re.findall(r"^  (\S+compare_\w+\.txt)$", section.group(1), re.M) if section else []
     for corner in CORNERS:
@@ -89,8 +89,19 @@ def check_comparisons(folder, revision, manifest, faults):
             faults.append(f"fib_top_{corner}.lib: {summary} timed {flat.group(1) + ' ' + flat.group(2) if flat else 'nothing'}, "
                           f"not {folder} at {corner}")
 
+        # a summary without a constraints line was timed on the top's own SDC
+        expected = view_sdc or f"flow/{TOP}/{TOP}.sdc"
+        constraints = re.search(r"^constraints (\S+) sha256 ([0-9a-f]{64})$", text, re.M)
+        if not constraints:
+            if view_sdc:
+                faults.append(f"fib_top_{corner}.lib: {summary} names no constraints, not {view_sdc}")
+        elif os.path.realpath(constraints.group(1)) != os.path.realpath(expected):
+            faults.append(f"fib_top_{corner}.lib: {summary} was timed on {constraints.group(1)}, not {expected}")
+        elif not os.path.isfile(expected) or constraints.group(2) != sha256(expected):
+            faults.append(f"fib_top_{corner}.lib: {expected} is missing or has changed since {summary}")
 
-def check_level(folder, level, manifest, faults):
+
+def check_level(folder, level, manifest, faults, core_period=None):
     def fault(text):
         faults.append(f"{level}: {text}")
 
@@ -151,6 +162,11 @@ def check_level(folder, level, manifest, faults):
                 text = sdc.read()
             if not re.search(r"^create_clock -name core_clk ", text, re.M):
                 fault(f"{name} creates no core_clk")
+            elif core_period is not None and mode == "func":
+                clock = re.search(r"^create_clock -name core_clk -period ([0-9.]+) ", text, re.M)
+                period = f"{float(clock.group(1)):g} ps" if clock else "no period"
+                if not clock or abs(float(clock.group(1)) - core_period) > 0.0005:
+                    fault(f"{name} runs core_clk at {period}, not {core_period:g} ps")
             if not re.search(rf"^set_case_analysis {MODES[mode]} \[get_ports {{scan_en}}\]", text, re.M):
                 fault(f"{name} does not hold scan_en at {MODES[mode]} for {mode}")
             if "source " in text:
@@ -165,6 +181,9 @@ def main():
     parser.add_argument("folder", help="one revision's hand-off folder")
     parser.add_argument("--revision", required=True)
     parser.add_argument("--levels", nargs="+", required=True)
+    parser.add_argument("--core-period", type=float, help="core_clk period in ps of every func SDC")
+    parser.add_argument("--view-sdc", help="the constraints that the top's views were compared on, "
+                        "in place of the top's own SDC")
     args = parser.parse_args()
 
     faults = []
@@ -173,11 +192,11 @@ def main():
     if not manifest:
         faults.append("README.txt is missing or empty")
     for level in args.levels:
-        check_level(args.folder, level, manifest, faults)
+        check_level(args.folder, level, manifest, faults, args.core_period)
     if manifest:
         check_contents(args.folder, args.levels, manifest, faults)
         if "fib_top" in args.levels:
-            check_comparisons(args.folder, args.revision, manifest, faults)
+            check_comparisons(args.folder, args.revision, manifest, faults, args.view_sdc)
 
     for line in faults:
         print(f"handoff: {line}")

@@ -179,6 +179,7 @@ def main():
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--sdc", help="the top's constraints, in place of flow/TOP/TOP.sdc")
     args = parser.parse_args()
 
     top = args.levels[0]
@@ -230,6 +231,11 @@ def main():
     env = dict(os.environ, CORNER=args.corner, HANDOFF_FOLDER=args.folder, BUILD_DIR=str(args.work / "liberty"),
                VIEW_LEVELS=" ".join(args.levels), VIEW_LEFT_OUT=" ".join(sorted(LEFT_OUT)),
                VIEW_AXES=str(axes_path), OUT=str(flat_path))
+    env.pop("VIEW_SDC", None)
+    if args.sdc:
+        if not os.path.isfile(args.sdc):
+            return fail(f"{args.sdc} is missing")
+        env["VIEW_SDC"] = args.sdc
     if flat_path.exists():
         flat_path.unlink()
     command = [args.sta, "-no_splash", "-no_init", "-threads", str(args.threads), "-exit", str(SCRIPT)]
@@ -342,8 +348,10 @@ def main():
                f"view {args.view} sha256 {sha256(args.view)} library {library} nom_voltage {voltage}",
                f"early_view {args.early_view} sha256 {sha256(args.early_view)} library {views['early'][1]} "
                f"nom_voltage {views['early'][2]}",
-               f"flat {args.folder} levels {' '.join(args.levels)} corner {args.corner}",
-               f"compared {len(rows)} figures of {len({row[0] for row in rows})} ports, seconds {seconds:.0f}"]
+               f"flat {args.folder} levels {' '.join(args.levels)} corner {args.corner}"]
+    if args.sdc:
+        summary.append(f"constraints {args.sdc} sha256 {sha256(args.sdc)}")
+    summary.append(f"compared {len(rows)} figures of {len({row[0] for row in rows})} ports, seconds {seconds:.0f}")
     for kind in KINDS:
         difference, where = worst[kind]
         view = f" {VIEW_OF[kind]}_view" if kind in VIEW_OF else ""

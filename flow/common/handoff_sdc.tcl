@@ -3,6 +3,11 @@ set ::env(SIGNOFF_MODE) $mode
 source flow/common/flow.tcl
 source flow/common/backend.tcl
 
+# The 1.1 GHz grade's bank keeps the release's settings and reads the grade's constraints.
+if {[info exists ::env(HANDOFF_SDC)]} {
+  set sdc_files [list $::env(HANDOFF_SDC)]
+}
+
 read_libraries {slow fast}
 read_db $::env(ODB)
 foreach corner {slow fast} {

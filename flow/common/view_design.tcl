@@ -18,6 +18,13 @@ proc found {file} {
   return $file
 }
 
+# the top's constraints, or the grade's
+set view_sdc flow/$top/$top.sdc
+if {[info exists ::env(VIEW_SDC)]} {
+  set view_sdc $::env(VIEW_SDC)
+}
+found $view_sdc
+
 # kit libraries of the corner, and the SRAM's typical view
 suppress_msg 1212
 set tag [dict get {slow SS typ TT fast FF} $corner]
@@ -122,14 +129,14 @@ proc read_view_sdc {stubs} {
   set ::env(SIGNOFF_MODE) flow
   set ::clock_tree_built 1
   sta::redirect_string_begin
-  set failed [catch {uplevel #0 [list source flow/$::top/$::top.sdc]} message]
+  set failed [catch {uplevel #0 [list source $::view_sdc]} message]
   set text [sta::redirect_string_end]
   foreach command $stubs {
     rename ::$command {}
     rename ::view_$command ::$command
   }
   if {$failed || [regexp -line {^.*(Warning|Error).*$} $text message]} {
-    stop "flow/$::top/$::top.sdc: $message"
+    stop "$::view_sdc: $message"
   }
   foreach clock [all_clocks] {
     set_propagated_clock $clock

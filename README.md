@@ -222,6 +222,7 @@ with the own checks, six threads a stage, the bank and the dispatch side by side
 | `make route-dispatch-f1100`, `make views-f1100`, `make route-top-f1100` | the grade's dispatch to GDS, its views, and the grade's top to GDS on the revision B bank's and the grade dispatch's views |
 | `make signoff-bank-f1100`, `make signoff-dispatch-f1100`, `make signoff-top-f1100` | sign-off of the grade's three configurations (in `make signoff`) |
 | `make own-checks-f1100` | the project's own checks on the grade (in `make signoff`) |
+| `make handoff-f1100` | the grade's hand-off folder build/handoff/f1100 and its check (in `make handoff`; not yet run for the top) |
 | `make trial-top-f1100` | the grade top through clock tree and repair on the dispatch's repair-stage views |
 | `make pictures-f1100` | layout pictures of the grade's routed dispatch and top |
 
@@ -254,15 +255,18 @@ with the own checks, six threads a stage, the bank and the dispatch side by side
 
 - 1.1 GHz grade, not done yet: the release 2.0 run (one `make signoff` on a clean clone
   with release 1.1's five configurations and the grade's three, then `--release` on each and
-  the hand-off), and `make handoff` for the grade, whose views and flat comparison have no
-  rule yet. The grade's figures above come from a development build in which the grade's
+  the hand-off), and `make handoff-f1100`, whose rules are written (mk/handoff.mk) and were
+  run for the bank and the dispatch into a scratch folder, where their check passed, but not
+  yet for the top. The grade's figures above come from a development build in which the grade's
   levels were built stage by stage and with `make -o` on revision B's outputs, whose rules
   follow file dates (runs/f1100_trial.rst).
 - 1.1 GHz grade, flat timing fails: at SS scan_in[7] into bank 3's first scan flop
   (-86.7 ps) and scan_in[2] into bank 1 (-17.4 ps), where the bank's view hides the cost of
   the slow edge that the long top-level wire gives its pin, and the update inputs (13
   endpoints, -6.4 ps); at FF a request input's hold (-0.9 ps). The top's own sign-off,
-  which times the partitions by their views, passes. One dispatch driver has no
+  which times the partitions by their views, passes. A repeater halfway along the scan
+  wire recovered 85 ps at bank 3 in a second routed top, which was worse as a whole and is
+  not kept (runs/f1100_trial.rst). One dispatch driver has no
   parasitics in flat timing (u_dispatch/place2586/Y), not traced.
 - 1.1 GHz grade, trial gate missed in the top (+4.4 ps after the trial's tree and repair
   against the 91 ps that the release's top lost from placement to routing). Three changes to
