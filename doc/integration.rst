@@ -220,7 +220,7 @@ The latencies come from the bench (test=update_burst) of each revision, against 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both revisions, one folder per revision and level (build/handoff/base/LEVEL and build/handoff/revb/LEVEL), for fib_bank, fib_dispatch and fib_top. Each revision folder holds a README.txt that lists every file with the database it was written from, the commit and the die of each level. ``make handoff-base`` and ``make handoff-revb`` build one revision each and check its folder.
+``make handoff`` writes the views of both revisions, one folder per revision and level (build/handoff/base/LEVEL and build/handoff/revb/LEVEL), for fib_bank, fib_dispatch and fib_top. Each revision folder holds a README.txt that lists every file with the database it was written from, the commit and the die of each level. ``make handoff-base`` and ``make handoff-revb`` build one revision each and check its folder. The 1.1 GHz grade gets a third folder, build/handoff/f1100, from ``make handoff-f1100``, with the revision B bank, the grade's dispatch and top, and constraints and views at 909 ps (specification, 1.1 GHz grade). Its rules have been run for the bank and the dispatch only, so no grade folder is released yet.
 
 .. list-table::
    :header-rows: 1
