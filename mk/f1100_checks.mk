@@ -6,7 +6,7 @@ f1100_checks_saved_goal := $(.DEFAULT_GOAL)
 OWN_CHECKS_F1100 := floorplan-bank-f1100 floorplan-dispatch-f1100 floorplan-top-f1100 \
   slvt-bank-revb slvt-dispatch-f1100 slvt-top-f1100 \
   scan-shift-bank-revb scan-shift-dispatch-f1100 scan-shift-top-f1100 \
-  reset-sim-f1100 reset-sim-netlist-f1100 flat-timing-f1100 stack-ir-f1100
+  reset-sim-f1100 reset-sim-netlist-f1100 scan-in-reach-f1100 flat-timing-f1100 stack-ir-f1100
 
 F1100_DISPATCH := build/fib_dispatch_f1100
 F1100_TOP := build/fib_top_f1100
@@ -15,7 +15,7 @@ F1100_CELLS := build/sim/cells_f1100
 
 .PHONY: own-checks-f1100 floorplan-bank-f1100 floorplan-dispatch-f1100 floorplan-top-f1100 \
   slvt-dispatch-f1100 slvt-top-f1100 scan-shift-dispatch-f1100 scan-shift-top-f1100 \
-  reset-sim-f1100 reset-sim-netlist-f1100 flat-timing-f1100 stack-ir-f1100
+  reset-sim-f1100 reset-sim-netlist-f1100 scan-in-reach-f1100 flat-timing-f1100 stack-ir-f1100
 
 # floorplan and scan targets, each level held to its own flow settings
 floorplan-bank-f1100: $(REVB_BANK)/final.odb
@@ -53,6 +53,12 @@ reset-sim-netlist-f1100: $(F1100_NETLISTS)
 	$(PYTHON) scripts/reset_sim.py --view netlist --design designs/fib_top_f1100.json --netlist $(F1100_TOP)/final.v \
 	  --bank-netlist $(REVB_BANK)/final.v --dispatch-netlist $(F1100_DISPATCH)/final.v \
 	  --cells $(F1100_CELLS) --out build/sim/reset_f1100/netlist
+
+# The scan_in multicycle of the grade's constraints holds only while each scan_in bit
+# reaches buffers and one scan input
+scan-in-reach-f1100: $(F1100_NETLISTS)
+	$(PYTHON) scripts/scan_in_reach.py --top fib_top=$(F1100_TOP)/final.v --partition fib_bank=$(REVB_BANK)/final.v \
+	  --partition fib_dispatch=$(F1100_DISPATCH)/final.v
 
 # Flat timing reads the grade's own constraints at 909 ps. Without --sdc it would take the
 # release's, since the grade keeps the release's module names. With FLAT_DIR=build the bank

@@ -34,6 +34,7 @@ stage_scripts_dpl := place
 stage_scripts_cts := place
 stage_scripts_stitch := place
 stage_scripts_repair := place
+stage_scripts_final := final_eco
 
 # reads across levels: the dispatch takes its height and pin order from the bank
 fib_dispatch_floorplan_reads := flow/fib_bank/port_order.tcl flow/fib_bank/settings.tcl

@@ -138,6 +138,23 @@ proc output_net {flop} {
   return $net
 }
 
+# Until now each scan input shifted from its own flop's output (flow/common/scan.tcl), and
+# placement's repair may have put a buffer in front of that scan input. Stitching moves the
+# scan input to the chain's previous flop and leaves such a buffer driving nothing. A level
+# that sets remove_unloaded_scan_buffers removes each buffer so left, and any buffer in front
+# of it that it leaves unloaded in turn. The default leaves the netlist as the release has it.
+set old_scan_nets {}
+if {[info exists ::remove_unloaded_scan_buffers] && $::remove_unloaded_scan_buffers} {
+  dict for {index order} $orders {
+    foreach flop $order {
+      set net [[$flop findITerm SI] getNet]
+      if {$net ne "NULL"} {
+        dict set old_scan_nets [$net getName] 1
+      }
+    }
+  }
+}
+
 # stitch
 dict for {index order} $orders {
   set port [$block findBTerm scan_in\[$index\]]
@@ -176,6 +193,41 @@ dict for {index order} $orders {
   } else {
     error "scan: scan_out\[$index\] is driven by $driver_master, not a tie or a port buffer"
   }
+}
+
+proc unloaded_buffer {net} {
+  if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
+    return ""
+  }
+  set iterm [lindex [$net getITerms] 0]
+  set inst [$iterm getInst]
+  if {![$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return $inst
+}
+set removed_buffers 0
+foreach name [dict keys $old_scan_nets] {
+  # a net met earlier on another chain of buffers may be gone already
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  while {[set buffer [unloaded_buffer $net]] ne ""} {
+    set input [[$buffer findITerm A] getNet]
+    puts "scan: removing unloaded buffer [$buffer getName] ([[$buffer getMaster] getName]) on $name"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed_buffers
+    if {$input eq "NULL"} {
+      break
+    }
+    set net $input
+    set name [$net getName]
+  }
+}
+if {[dict size $old_scan_nets]} {
+  puts "scan: $removed_buffers unloaded buffers removed after stitching"
 }
 
 # a tie cell that served only the scan outputs is dead now

@@ -63,3 +63,13 @@ if {$mode eq "flow"} {
   set_multicycle_path 10 -setup -from [get_ports scan_en]
   set_multicycle_path 9 -hold -from [get_ports scan_en]
 }
+
+# In func mode scan_en is low, so no scan flop samples SI, but the kit's scan flops check SI
+# at every clock edge. A scan input changes only between shift edges, 10 ns apart, and the
+# equivalence check with scan_en low shows that no register's next state depends on it, so
+# its paths get ten cycles for setup, with hold kept at the launch edge. The ports keep their
+# budget. scripts/scan_in_reach.py checks that each bit reaches only buffers and one SI pin.
+if {$mode eq "func"} {
+  set_multicycle_path 10 -setup -from [get_ports {scan_in[*]}]
+  set_multicycle_path 9 -hold -from [get_ports {scan_in[*]}]
+}

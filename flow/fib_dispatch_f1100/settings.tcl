@@ -24,3 +24,8 @@ set max_routing_layer M6
 # goes in front of the gate, and repair works on every path within 100 ps.
 set hoist_gate_delay 1
 set setup_repair_margin 100
+
+# Stitching leaves a buffer that placement's repair put in front of a flop's placeholder
+# scan input driving nothing (place2586 in the release 2.0 run's dispatch), which flat
+# timing reads as an unannotated driver. The grade's dispatch removes such buffers.
+set remove_unloaded_scan_buffers 1

@@ -126,6 +126,7 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 report_corners eco swaps $swaps
+level_script final_eco
 
 # Plain fill of each flavour closes every row, taps stay where they are. Decap is left
 # out, because its metal, added after routing, can break spacing to the wires.

@@ -39,10 +39,10 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
-proc set_port_budget {outside budget inputs outputs} {
+proc set_port_budget {outside budget inputs outputs {hold 0}} {
   if {[llength $inputs]} {
     set_input_delay {*}$outside -max $budget $inputs
-    set_input_delay {*}$outside -min 0 $inputs
+    set_input_delay {*}$outside -min $hold $inputs
   }
   if {[llength $outputs]} {
     set_output_delay {*}$outside -max $budget $outputs
@@ -57,7 +57,14 @@ set budget 400
 if {$mode eq "shift"} {
   set budget $shift_budget
 }
-set_port_budget $core_outside $budget [get_ports {req_valid req_key[*] req_tag[*]}] [get_ports req_ready]
+# The flow repairs the request inputs' hold 15 ps beyond the budget. In the release 2.0 run
+# their hold at FF fell by 12.8 ps from repair to sign-off, as the reference register moved
+# and routing sped the wires, and their setup keeps some 80 ps at SS.
+set hold 0
+if {$mode eq "flow"} {
+  set hold -15
+}
+set_port_budget $core_outside $budget [get_ports {req_valid req_key[*] req_tag[*]}] [get_ports req_ready] $hold
 
 # core_clk: result, west edge
 set budget 450
@@ -86,6 +93,16 @@ set_port_budget $core_outside $budget \
     scan_in[7] scan_in[8] scan_in[9] scan_in[10]}] \
   [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
     scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+
+# In func mode scan_en is low, so no scan flop samples SI, but the kit's scan flops check SI
+# at every clock edge. A scan input changes only between shift edges, 10 ns apart, and the
+# equivalence check with scan_en low shows that no register's next state depends on it, so
+# its paths get ten cycles for setup, with hold kept at the launch edge. The ports keep their
+# budget. scripts/scan_in_reach.py checks that each bit reaches only buffers and one SI pin.
+if {$mode eq "func"} {
+  set_multicycle_path 10 -setup -from [get_ports {scan_in[*]}]
+  set_multicycle_path 9 -hold -from [get_ports {scan_in[*]}]
+}
 
 # the flow leaves scan_en free, so shift paths get hold repair with the functional clocks
 if {$mode eq "flow"} {

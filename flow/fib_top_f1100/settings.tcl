@@ -34,6 +34,12 @@ set hold_buffer_percent 60
 # routing
 set max_routing_layer M7
 
+# Port margins of the routed top (final_eco.tcl). Flat timing of the release 2.0 top read
+# the update inputs 10.4 ps worse at SS and the request inputs' hold 2.6 ps worse at FF than
+# the top alone, and the reference register may move by 5 ps more.
+set window_setup_margin_ps 16
+set window_hold_margin_ps 8
+
 # chip bump array on M9, VDD and VSS offset diagonally
 set bump_pitch 40.0
 set bump_offset 20.0

@@ -49,8 +49,11 @@ found two runs with that bank's GDS and RTL, fib_bank_revb and the grade's fib_b
 (48.71 mW at 909 ps), and took the grade's. Commit 29cd4c7 names fib_bank_revb's report,
 as 60daf53 had done for the grade's top, and the run made again with it: SIGNOFF PASS, 30 passed, power 194.76 mW as recorded.
 
-signoff/pending is empty. The grade misses two of its own targets, each listed with its
-best figure in the open items:
+signoff/pending holds one row, flat-timing-f1100, for the grade's flat timing, which is one
+of the project's own checks. Every miss of an own check stands there under a key without a
+colon until it passes; the release 2.0 account first said the list was empty, which left
+that miss out. The grade misses two of its own targets, each listed with its best figure in
+the open items:
 
 - Flat timing of the grade (the project's own check, make flat-timing-f1100) fails at SS on
   the scan inputs of the upper banks (scan_in[7] into bank 3, -86.7 ps; scan_in[2] into
@@ -63,8 +66,8 @@ best figure in the open items:
   flat figure, -5.7 ps at SS, but failed the top's own sign-off (-11.5 ps at scan_out[3]).
   The limit is the length of the channels under the 500 ps scan budget that the
   specification keeps at 909 ps: an upper bank's scan pins stand about 200 um from the
-  south pins, with one legal cell site between them. signoff/pending has no row for it,
-  since no sign-off check fails.
+  south pins, with one legal cell site between them. It stands in signoff/pending as
+  flat-timing-f1100.
 - The trial gate of the grade's top (specification, 1.1 GHz grade, Trial gate): +4.4 ps after
   the trial's clock tree and repair against the 91 ps that the release's top lost from
   placement to routing. The routed top signs off with +4.0 ps of setup and +1.7 ps of hold.
