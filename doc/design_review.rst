@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, and the rows S1 to S5 come from a second review. The rows G1 to G5 come from the review of the plan for the 1.1 GHz grade. The rows M1 to M3 are counterexamples found by the protocol models (Protocol models, Runs) that no review row already held. Each finding below is a case that fails under the plan as it stood, with the fix that the specification now carries. Bench runs are named by their test argument.
+The plan was reviewed before design work against the requirements alone, and the rows S1 to S5 come from a second review. The rows G1 to G5 come from the review of the plan for the 1.1 GHz grade, and C1 to C5 from the review of its plan for closing the grade's flat timing. The rows M1 to M3 are counterexamples found by the protocol models (Protocol models, Runs) that no review row already held. Each finding below is a case that fails under the plan as it stood, with the fix that the specification now carries. Bench runs are named by their test argument.
 
 The status column gives what exists now. A status of planned means that the covering run does not exist yet. The release run is the release 1.1 run of commit 02a63ed on an empty build folder, one make signoff, recorded in the run records (Closure runs, Release 1.1 run). Its sign-off figures equal those of release 1.0 (commit 430e9f1) and of the first release 1.1 run (commit c03e6f4). The testbench, coverage and mutant results come from the sign-off runs of that release run, in which the base top's bench passed 15 of 15 items, coverage reached 100% of lines and branches, and 30 of 30 mutants and 19 of 20 control mutants were killed. The surviving control mutant holds the reset of a bank's input-register valid flop inactive. In the revision B top's run the bench passed 16 of 16 items, coverage reached 100%, and 30 of 30 mutants and 19 of 20 control mutants were killed, the survivor being the same reset mutant. An earlier run left a second survivor, the replay's row compare inverted in u_bank0, because the replay sweeps then ran in one bank only. They now run in every bank, and that mutant fails the bank 0 presence sweep.
 
@@ -195,3 +195,33 @@ The status column gives what exists now. A status of planned means that the cove
      - Two stages leave the port logic's reset and the rise of req_ready and upd_ready as in the release. Each further stage moves the port logic's release one cycle later, and req_ready and upd_ready must still rise by the 8th core_clk edge after core_rst_n rises.
      - bench test=reset_core and test=reset_both, four-state reset simulation on the grade's RTL and netlists
      - passes: the bench's reset runs and the four-state reset simulation on the grade's RTL and final netlists, both reset orders (release 2.0 run, make own-checks-f1100)
+   * - C1
+     - Port-class gap. The update inputs read 10.4 ps worse at SS and the request inputs' hold 2.6 ps worse at FF in flat timing than in the top's own sign-off, and the reference offset explains only 3.0 ps of the first and none of the second. A top closed to the offset alone could still fail flat timing.
+     - serious
+     - The worst update and request paths are reported in both sessions with the clock paths expanded and each gap split into reference arrival, capture clock and data. The top's port margins (16 ps setup at SS, 8 ps hold at FF) are the gaps plus 5 ps, and the change that widens the update window (a flavour trade on the routed top's port paths, with a hold budget 15 ps beyond sign-off's in the flow for the request inputs) was named with its expected gain before the next routed top.
+     - the split in the run records (Closing the grade's flat timing), and flat timing on the next routed top
+     - STATUS_C1
+   * - C2
+     - Judging at global route. Flat timing needs each level's final netlist and parasitics, which the top lacks at global route, and the routed tops moved by -12.3 to +6.6 ps in setup between global route and the final stage, where the clock balance against the partitions also runs.
+     - serious
+     - Each candidate top is judged by flat timing on its final database. Global route screens on the top's own timer only.
+     - flat timing of every routed candidate, in the run table
+     - STATUS_C2
+   * - C3
+     - Attempt count. The three earlier attempts all aimed at the scan inputs' slow edge, and the update and request classes had none, so they could not stand as misses after three attempts.
+     - moderate
+     - Attempts are counted per class, one run-table row each, and a port class is listed as a miss only after three different attempts on it.
+     - the run table and the run records, one row per attempt and class
+     - STATUS_C3
+   * - C4
+     - Scan exception. A setup-only false path from scan_in would leave no clocked setup path behind the port, so sign-off would stop judging its 500 ps budget, and a later minimum delay on scan_in could hide a hold miss.
+     - moderate
+     - A multicycle of 10 for setup and 9 for hold from the scan_in ports in func mode, with the equivalence check under scan_en low and the reach check of the final netlists (scan-in-reach-f1100) as its proof. The ports stay clocked, so sign-off keeps judging their budget and hold.
+     - sign-off of the grade's three levels (sdc, exceptions, constrained, slack) and flat timing
+     - STATUS_C4
+   * - C5
+     - Release 1.1 rebuild. The grade top's stage scripts source the release top's, so a change to the hold budget or the port registers' clock made there would change fib_top and fib_top_revb.
+     - moderate
+     - The grade's changes are level settings and scripts of the grade's own levels, with defaults that keep the release's scripts. The release's final stage gains only a call to a level's own final_eco.tcl, which only the grade's top has.
+     - the release 2.1 run's byte comparison of release 1.1's synthesis netlists and final DEFs
+     - STATUS_C5

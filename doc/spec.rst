@@ -1060,6 +1060,30 @@ The first run of the grade is a trial of every level through clock tree synthesi
 
 The bank meets the gate by reuse, because its routed database already carries the cost of routing. The routed revision B database was timed at 909 ps in a timing-only sign-off run (checks lock, parasitics, electrical, slack, corners, exceptions, clocks, constrained and sdc), which gave setup +92.4 ps at SS and hold +3.7 ps at FF, and every one of those checks passed. The top misses the gate in its port classes, which are limited by the port budgets kept at 909 ps (run records, Trial of the 1.1 GHz grade), and the grade's RTL is frozen with that miss listed.
 
+Closing the flat timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In func mode scan_en is held low, so no scan flop samples SI, but the kit's scan flops check SI at every clock edge. The paths from the scan_in ports therefore take a multicycle of 10 for setup and 9 for hold in func mode, in the grade's constraints of all three levels. Two facts carry the exception. The equivalence check of each configuration, run with scan_en low, finds that no register's next state depends on scan_in, and the grade's own check scan-in-reach-f1100 finds that each scan_in bit reaches only buffers and one SI pin. The ports keep their 500 ps budget and their hold at the launch edge, shift mode times the same paths at 10 ns, and the scan outputs stay timed in func mode. A false path is not used, because it would take the ports out of sign-off's port check. Release 1.1's constraints are unchanged.
+
+Flat timing counts the port budgets from the register nearest the mean arrival of every register, and the top's own sign-off from the register nearest the mean of its own. A port path launches at the reference register's late arrival for setup and its early arrival for hold, with no pessimism removal for the tree it shares with its capture register, so the two differ by the spread of the chosen register as well as by the offset of the means. In the release 2.0 top this put the update inputs 10.4 ps worse at SS and the request inputs' hold 2.6 ps worse at FF in flat timing (run records, Closing the grade's flat timing). The grade's top is therefore held to margins on its request, result-ready and update inputs in its own timing, which are these gaps plus the 5 ps by which the reference may move:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port inputs
+     - margin in the top's own timing
+     - derivation
+   * - setup at SS
+     - 16 ps
+     - 10.4 ps gap of the update inputs, plus 5 ps
+   * - hold at FF
+     - 8 ps
+     - 2.6 ps gap of the request inputs, plus 5 ps
+
+The routed top meets the margins by threshold-voltage swaps on the port paths, which keep every footprint and wire. A cell on a setup path below the margin takes a faster flavour only while every path through it keeps the hold margin at FF, and a cell on a hold path takes a slower flavour only while every path through it keeps the setup margin at SS. The update inputs need this because repair sizes their hold buffers with placement's parasitics, and the routed wires and the final clock balance leave them some 40 ps of hold to spare at FF. The request inputs have too little hold to spare and their hold buffer is already of the slowest flavour, so the flow repairs their hold against a budget 15 ps beyond the sign-off budget. Their setup at SS keeps over 40 ps.
+
+The grade's dispatch removes any buffer that stitching leaves without a load on a former scan input net, so that flat timing annotates every driver.
+
 Sign-off targets
 ----------------
 

@@ -57,12 +57,12 @@ set budget 400
 if {$mode eq "shift"} {
   set budget $shift_budget
 }
-# The flow repairs the request inputs' hold 15 ps beyond the budget. In the release 2.0 run
-# their hold at FF fell by 12.8 ps from repair to sign-off, as the reference register moved
-# and routing sped the wires, and their setup keeps some 80 ps at SS.
+# The flow repairs the request inputs' hold 25 ps beyond the budget. Their hold at FF fell
+# by 12.8 to 23 ps from repair to sign-off in the routed tops, as the reference register
+# moved and routing sped the wires, and their setup keeps some 40 ps at SS.
 set hold 0
 if {$mode eq "flow"} {
-  set hold -15
+  set hold -25
 }
 set_port_budget $core_outside $budget [get_ports {req_valid req_key[*] req_tag[*]}] [get_ports req_ready] $hold
 

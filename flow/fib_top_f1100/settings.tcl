@@ -36,9 +36,11 @@ set max_routing_layer M7
 
 # Port margins of the routed top (final_eco.tcl). Flat timing of the release 2.0 top read
 # the update inputs 10.4 ps worse at SS and the request inputs' hold 2.6 ps worse at FF than
-# the top alone, and the reference register may move by 5 ps more.
-set window_setup_margin_ps 16
-set window_hold_margin_ps 8
+# the top alone, and the reference register may move by 5 ps more, which sets 16 and 8 ps.
+# The stage times the drt parasitics in both corners at once, which read up to 3.5 ps better
+# than sign-off's extraction, so it works to 4 ps more.
+set window_setup_margin_ps 20
+set window_hold_margin_ps 12
 
 # chip bump array on M9, VDD and VSS offset diagonally
 set bump_pitch 40.0

@@ -1,0 +1,167 @@
+Closing the grade's flat timing
+===============================
+
+Release 2.0 signed off the grade's three configurations, but its flat timing failed at SS
+on the scan inputs (-86.7 and -17.4 ps) and the update inputs (-6.4 ps), and at FF on a
+request input's hold (-0.9 ps). This record covers the work on those classes after
+release 2.0: the split of the port gap, the scan input exception, the unloaded dispatch
+buffer and the routed attempts, each judged by flat timing on its final database.
+
+Port gap split
+--------------
+
+scripts/port_gap.tcl times the top alone as its own sign-off does: the release 2.0 run's
+final database and extracted parasitics of the top (build/signoff/fib_top_f1100), the
+partitions' views, the kit libraries with the clock gate's arc read without its condition,
+and the grade's constraints in func mode. It gives the top's sign-off figures again (+4.0 ps
+setup at SS on upd_key[91], +1.7 ps hold at FF on req_key[113]). The flat figures are the
+release 2.0 run's make flat-timing-f1100 reports. Both reports expand the clock paths.
+
+.. list-table:: Update input setup at SS, upd_key[91] into u_update_buffer.out_data[123] (ps)
+   :header-rows: 1
+
+   * - part
+     - top alone
+     - flat
+     - flat worse by
+   * - reference register
+     - u_counter_block.miss_count[5]
+     - u_dispatch/u_lookup_buffer.g_entry[1].data[130]
+     -
+   * - mean register arrival
+     - 474.5 (1,005 top registers)
+     - 477.5 (26,317 registers)
+     - 3.0
+   * - reference register, late arrival
+     - 505.7
+     - 516.1
+     - 10.4
+   * - of which late minus mean
+     - 31.2
+     - 38.6
+     - 7.4
+   * - data, port to D
+     - 245.8
+     - 245.7
+     - -0.1
+   * - capture clock, early arrival
+     - 444.4
+     - 444.4
+     - 0.0
+   * - slack
+     - +4.0
+     - -6.4
+     - 10.4
+
+.. list-table:: Request input hold at FF, req_key[113] into u_request_buffer.skid_data[125] (ps)
+   :header-rows: 1
+
+   * - part
+     - top alone
+     - flat
+     - flat worse by
+   * - reference register
+     - u_update_buffer.out_data[137]
+     - u_bank0/u_queue.entry_data[1762]
+     -
+   * - mean register arrival
+     - 306.6
+     - 306.8
+     - -0.2
+   * - reference register, early arrival
+     - 287.3
+     - 284.7
+     - 2.6
+   * - of which early minus mean
+     - -19.3
+     - -22.1
+     - 2.8
+   * - data, port to D
+     - 49.8
+     - 49.9
+     - -0.1
+   * - capture clock, late arrival
+     - 327.0
+     - 327.0
+     - 0.0
+   * - slack
+     - +1.7
+     - -0.9
+     - 2.6
+
+Both gaps lie wholly in the reference arrival. The budgets count from the register nearest
+the mean of early and late arrival, but a port path launches at that register's late
+arrival for setup and its early arrival for hold, and clock reconvergence pessimism removal
+gives a port path no credit for the tree it shares with the capture register. The flat
+session picks a partition register whose clock passes a clock gate and more cells, so its
+arrival spreads 77 ps between early and late at SS against 62 ps for the top's register.
+The rest is the mean of every register standing 3.0 ps later than the top's own at SS. The
+capture clock and the data agree to 0.1 ps.
+
+The top's own targets on its port inputs follow from the split plus the 5 ps by which the
+reference may move: setup at SS at least 10.4 + 5 = 15.4 ps, taken as 16 ps, and hold at FF
+at least 2.6 + 5 = 7.6 ps, taken as 8 ps.
+
+The update window
+-----------------
+
+In the same top the update inputs have far more hold than they need. upd_key[91] holds
++51.0 ps at FF, +76.0 ps at TT and +132.6 ps at SS, and the worst update hold is +16.8 ps at
+FF (skid_data[20]). The path carries five RVT hold buffers and its input buffer, 169 ps at
+SS. Repair placed them against an FF hold of -41.4 ps with the placement's parasitics and
+the 15 ps repair margin. On the routed top the data reads 22.6 ps slower at FF and the final
+clock balance moved the capture register 8 ps closer to the reference, so about 40 ps of FF
+hold was left over. A BUFx2 is about 2.5 times slower at SS than at FF, so that surplus is
+worth some 100 ps of setup.
+
+The change named before routing was a flavour trade on the routed top
+(flow/fib_top_f1100/final_eco.tcl, after the release's ECO loop): each cell on an update,
+request or result-ready input path below 16 ps of setup at SS takes a faster flavour, kept
+only if every path through it still holds 8 ps at FF and no slew limit is broken, and each
+cell on such a path below 8 ps of hold at FF takes a slower flavour while every path
+through it keeps 16 ps of setup. Footprints and pins do not change, so the wires stay as
+routed. Expected gain on the update class: the port select cell (AO22, RVT) alone some 10
+to 14 ps at SS, and the shared hold buffers up to the 8.8 ps of FF hold left on the worst
+update path, some 20 ps at SS. The request class cannot gain much this way, since its hold
+buffer is RVT already. Its flow-mode hold budget was set 15 ps below the sign-off budget,
+so that repair gives it 15 ps more delay, against the 12.8 ps that its FF hold lost between
+repair and sign-off in release 2.0. Its setup at SS was +80.6 ps.
+
+The scan input exception
+------------------------
+
+In func mode scan_en is held low and no scan flop samples SI, but the kit's scan flops
+check SI at every clock edge, which put the scan inputs of the upper banks at -86.7 and
+-17.4 ps in flat timing. The grade's three constraint files now give the paths from the
+scan_in ports a multicycle of 10 for setup and 9 for hold in func mode only. The ports
+keep their 500 ps budget and their hold at the launch edge, shift mode times the same
+paths at 10 ns, and the scan outputs stay timed in func mode. Release 1.1's constraints are
+unchanged.
+
+The exception rests on two facts. Sign-off's equivalence check of each configuration, run
+with scan_en low, finds no register whose next state depends on scan_in. And
+scripts/scan_in_reach.py (make scan-in-reach-f1100, one of the grade's own checks) finds
+that each scan_in bit reaches only buffers and exactly one scan flop's SI pin, through the
+partition pins into each partition's netlist. On the release 2.0 netlists it passed with 12
+bits (4 to 7 buffers each, first flops such as u_bank3/u_queue.input_key[99] for
+scan_in[7]). On a copy of the dispatch netlist with the D pin of upd_key_q[5] moved to the
+net of the dispatch's scan_in buffer it failed::
+
+    scan_in[8]: FAIL, D of u_dispatch/upd_key_q[5]$_DFF_P_ (SDFHx1_ASAP7_75t_L); reached 6 buffers, u_dispatch/scan_in[0], SI of u_dispatch/enable_update_q$_SDFF_PN0_
+    scan-in-reach: FAIL, 1 of 12 bits
+
+The unloaded dispatch buffer
+----------------------------
+
+The scan stage swaps each flop for its scan twin and ties SI to the flop's own output until
+the chains are stitched, so that the output carries the load of one scan input. In the
+grade's dispatch global placement's repair put a buffer (place2586, BUFx2) between
+u_crossbar.g_bank[3].key_q[30]'s output and its own SI. Stitching moved that SI to the
+previous flop of its chain and left the buffer driving nothing, which flat timing then read
+as an unannotated driver. The databases show the buffer loaded up to 10_cts.odb and
+without a load from 11_stitch.odb on. The stitch stage now removes any buffer left without a
+load on a former scan input net, and any buffer before it left so in turn, where a level
+sets remove_unloaded_scan_buffers; the grade's dispatch sets it. A stitch of the release 2.0
+run's clock-tree database with the setting removed place2586 and nothing else (25,065
+instances against 25,066). The final databases of release 1.1's bank, dispatch, top and
+revision B bank hold no cell without a load, so release 1.1 has no such buffer.
