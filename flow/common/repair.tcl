@@ -22,7 +22,11 @@ if {[info exists hold_buffer_percent]} {
 if {![info exists setup_repair_margin]} {
   set setup_repair_margin 20
 }
-repair_design -slew_margin 20 -cap_margin 20
+set wire_option {}
+if {[info exists max_wire_length]} {
+  set wire_option [list -max_wire_length $max_wire_length]
+}
+repair_design -slew_margin 20 -cap_margin 20 {*}$wire_option
 repair_timing -setup -repair_tns 100 -setup_margin $setup_repair_margin
 repair_timing -hold -hold_margin 15 {*}$hold_buffer_option
 detailed_placement

@@ -31,6 +31,11 @@ set macro_orients {R0 MX MY R180}
 # repair: the inputs' hold paths need more buffers than the resizer's default share
 set hold_buffer_percent 60
 
+# A bank's scan outputs run some 200 um to the south pins over two wires, and routing made
+# the 110 um one 27 ps slower in one routed top than in another, which took scan_out[3]
+# from +14.7 to -12.4 ps. Repair puts a repeater on every wire longer than 60 um.
+set max_wire_length 60
+
 # routing
 set max_routing_layer M7
 
