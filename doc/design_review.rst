@@ -200,28 +200,28 @@ The status column gives what exists now. A status of planned means that the cove
      - serious
      - The worst update and request paths are reported in both sessions with the clock paths expanded and each gap split into reference arrival, capture clock and data. The top's port margins (16 ps setup at SS, 8 ps hold at FF) are the gaps plus 5 ps, and the change that widens the update window (a flavour trade on the routed top's port paths, with a hold budget 15 ps beyond sign-off's in the flow for the request inputs) was named with its expected gain before the next routed top.
      - the split in the run records (Closing the grade's flat timing), and flat timing on the next routed top
-     - STATUS_C1
+     - partly: the split is recorded (run records, Closing the grade's flat timing), 10.4 ps at SS and 2.6 ps at FF, both in the reference arrival. Flat timing passes on every routed candidate from A1 on, and on the development top D1 the update inputs read +15.3 ps at SS and the request inputs' hold +17.4 ps at FF. The release 2.1 run is planned
    * - C2
      - Judging at global route. Flat timing needs each level's final netlist and parasitics, which the top lacks at global route, and the routed tops moved by -12.3 to +6.6 ps in setup between global route and the final stage, where the clock balance against the partitions also runs.
      - serious
      - Each candidate top is judged by flat timing on its final database. Global route screens on the top's own timer only.
      - flat timing of every routed candidate, in the run table
-     - STATUS_C2
+     - done for A1 to A4 and D1 (run records, Closing the grade's flat timing, and the run table); global route was read only to follow the runs
    * - C3
      - Attempt count. The three earlier attempts all aimed at the scan inputs' slow edge, and the update and request classes had none, so they could not stand as misses after three attempts.
      - moderate
      - Attempts are counted per class, one run-table row each, and a port class is listed as a miss only after three different attempts on it.
      - the run table and the run records, one row per attempt and class
-     - STATUS_C3
+     - done: the update inputs met their margin at the first attempt, the request inputs' hold at the third and the scan outputs at the fourth, so no class stands as a miss
    * - C4
      - Scan exception. A setup-only false path from scan_in would leave no clocked setup path behind the port, so sign-off would stop judging its 500 ps budget, and a later minimum delay on scan_in could hide a hold miss.
      - moderate
      - A multicycle of 10 for setup and 9 for hold from the scan_in ports in func mode, with the equivalence check under scan_en low and the reach check of the final netlists (scan-in-reach-f1100) as its proof. The ports stay clocked, so sign-off keeps judging their budget and hold.
      - sign-off of the grade's three levels (sdc, exceptions, constrained, slack) and flat timing
-     - STATUS_C4
+     - partly: the exception is in the grade's three constraint files. The sign-off runs of fib_bank_f1100 and fib_dispatch_f1100 and of the development top D1 passed sdc, exceptions, constrained and slack with it, and fail only their record check until --record writes the new exception count. scan-in-reach-f1100 passes on D1's netlists and was seen to fail on a bad one (Checks seen to fail). The release 2.1 run is planned
    * - C5
      - Release 1.1 rebuild. The grade top's stage scripts source the release top's, so a change to the hold budget or the port registers' clock made there would change fib_top and fib_top_revb.
      - moderate
-     - The grade's changes are level settings and scripts of the grade's own levels, with defaults that keep the release's scripts. The release's final stage gains only a call to a level's own final_eco.tcl, which only the grade's top has.
+     - The grade's changes are level settings and scripts of the grade's own levels. The release's common scripts gain only settings whose defaults keep them as they were (the stitch stage's removal of unloaded buffers, repair's wire-length limit) and a call to a level's own final_eco.tcl, which only the grade's top has.
      - the release 2.1 run's byte comparison of release 1.1's synthesis netlists and final DEFs
-     - STATUS_C5
+     - partly: the release's common scripts gained settings whose defaults keep them as they were. On the development build the release top's final stage and the release dispatch's stitch and repair stages, run again with them, gave byte-identical DEF, netlist, SDC and databases, and a SPEF that differs only in its date line. The release 2.1 run's comparison is planned

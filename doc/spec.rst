@@ -1080,7 +1080,9 @@ Flat timing counts the port budgets from the register nearest the mean arrival o
      - 8 ps
      - 2.6 ps gap of the request inputs, plus 5 ps
 
-The routed top meets the margins by threshold-voltage swaps on the port paths, which keep every footprint and wire. A cell on a setup path below the margin takes a faster flavour only while every path through it keeps the hold margin at FF, and a cell on a hold path takes a slower flavour only while every path through it keeps the setup margin at SS. The update inputs need this because repair sizes their hold buffers with placement's parasitics, and the routed wires and the final clock balance leave them some 40 ps of hold to spare at FF. The request inputs have too little hold to spare and their hold buffer is already of the slowest flavour, so the flow repairs their hold against a budget 15 ps beyond the sign-off budget. Their setup at SS keeps over 40 ps.
+The routed top meets the margins by threshold-voltage swaps on the port paths, which keep every footprint and wire. A cell on a setup path below the margin takes a faster flavour only while every path through it keeps the hold margin at FF, and a cell on a hold path takes a slower flavour only while every path through it keeps the setup margin at SS. The update inputs need this because repair sizes their hold buffers with placement's parasitics, and the routed wires and the final clock balance leave them some 40 ps of hold to spare at FF. The request inputs have too little hold to spare and their hold buffer is already of the slowest flavour, so the flow repairs their hold against a budget 25 ps beyond the sign-off budget. Their setup at SS kept 31 to 66 ps in the routed tops. The trade itself works to 20 ps of setup and 12 ps of hold in the flow's own timing of the routed database, which read up to 3.5 ps better than sign-off's extraction.
+
+A bank's scan outputs reach the south pins over some 200 um of channel, and the delay of that wire varied by 27 ps between routed tops, which moved the scan outputs between +14.7 and -12.4 ps in the top's own timing. Repair therefore puts a repeater on every wire of the top longer than 60 um.
 
 The grade's dispatch removes any buffer that stitching leaves without a load on a former scan input net, so that flat timing annotates every driver.
 

@@ -94,3 +94,6 @@ scratch copy that is not committed. What was changed and what the check printed:
    * - partition views (flow/common/views.tcl)
      - a renamed copy of the SRAM's library read beside the kit's
      - ``views: 1 cells defined by two libraries, first fakeram_256x128 {fakeram_256x128 fakeram_256x128_copy}``
+   * - scan input reach (scripts/scan_in_reach.py, make scan-in-reach-f1100)
+     - the D pin of the dispatch's upd_key_q[5] moved onto the net of its scan_in buffer, in a copy of the release 2.0 run's dispatch netlist
+     - ``scan_in[8]: FAIL, D of u_dispatch/upd_key_q[5]$_DFF_P_ (SDFHx1_ASAP7_75t_L)``; ``scan-in-reach: FAIL, 1 of 12 bits``; the pytest cases also fail a bit that reaches a logic gate, one that reaches two SI pins and a missing netlist

@@ -165,3 +165,142 @@ sets remove_unloaded_scan_buffers; the grade's dispatch sets it. A stitch of the
 run's clock-tree database with the setting removed place2586 and nothing else (25,065
 instances against 25,066). The final databases of release 1.1's bank, dispatch, top and
 revision B bank hold no cell without a load, so release 1.1 has no such buffer.
+
+Attempts
+--------
+
+Each candidate was judged by flat timing of its final database (scripts/flat_timing.py on the
+flow's final netlist and extraction, the partitions as noted) and by the top's own timing
+(scripts/port_gap.tcl on the same files). Global route served only to follow a run. A1 to A4
+were built in scratch clones on the release 2.0 run's partition views, so that they compare
+with the release top. D1 is the development build itself, on the grade's dispatch rebuilt
+with the stitch fix, and its sign-off run is recorded below. Six threads a stage, except the
+dispatch rebuild (eight).
+
+.. list-table:: Port classes in the top's own timing (ps; setup at SS, hold at FF)
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - update setup
+     - request hold
+     - request setup
+     - scan_out setup
+   * - release 2.0
+     - none
+     - +4.0
+     - +1.7
+     - +80.6
+     - +14.7
+   * - A1
+     - the release 2.0 top's final stage run again with the port window trade at 16 and 8 ps
+     - +19.8
+     - +5.1
+     - +80.6
+     - +14.7
+   * - A2
+     - whole top again, with the request inputs' flow hold budget at -15 ps
+     - +12.7
+     - +6.9
+     - +66.5
+     - -8.4
+   * - A3
+     - budget at -25 ps, window at 20 and 12 ps, partition output buffers moved beside their pins
+     - +22.6
+     - +36.7
+     - +43.0
+     - -12.4
+   * - A4
+     - A3 with every wire over 60 um given a repeater at repair
+     - +18.6
+     - +41.5
+     - +65.9
+     - +31.7
+   * - D1
+     - A3's scripts on the rebuilt dispatch
+     - +21.2
+     - +39.8
+     - +31.1
+     - +17.8
+
+.. list-table:: Flat timing of each candidate (ps)
+   :header-rows: 1
+
+   * - attempt
+     - partitions
+     - SS setup
+     - TT setup
+     - FF hold
+     - update inputs at SS
+     - request hold at FF
+     - bank 1 scan_out at SS
+     - verdict
+   * - release 2.0
+     - sign-off files
+     - -86.7
+     - +11.2
+     - -0.9
+     - -6.4
+     - -0.9
+     - +34.6
+     - FAIL
+   * - A1
+     - sign-off files
+     - +9.4
+     - +101.4
+     - +2.5
+     - +9.4
+     - +2.5
+     - +34.6
+     - PASS
+   * - A2
+     - sign-off files
+     - +1.9
+     - +81.7
+     - +3.7
+     - +1.9
+     - +3.8
+     - +11.4
+     - PASS
+   * - A3
+     - release 2.0 views' netlists and parasitics
+     - +1.6
+     - +73.8
+     - +3.7
+     - +18.0
+     - +16.8
+     - +1.6
+     - PASS
+   * - A4
+     - release 2.0 views' netlists and parasitics
+     - +19.4
+     - +114.9
+     - +3.7
+     - +19.4
+     - +18.9
+     - +40.9
+     - PASS
+   * - D1
+     - flow builds (make flat-timing-f1100 FLAT_DIR=build)
+     - +15.3
+     - +109.5
+     - +3.7
+     - +15.3
+     - +17.4
+     - +70.0
+     - PASS
+
+The FF hold of +3.7 ps from A2 on lies inside the banks, as in the bank's own sign-off. From
+A1 on the scan inputs read some 8,100 ps of setup under the multicycle. D1 reads no
+unannotated driver, where every earlier top read one (place2586).
+
+Per class: the scan inputs were closed by the exception, without a routed attempt. The
+update inputs met their margin at A1, A3, A4 and D1, and missed it at A2 (+12.7 ps), where
+the window trade worked on the router's parasitics and sign-off's extraction read 3.5 ps
+less, which set the stage's own margins 4 ps higher. The request inputs' hold missed its
+margin at A1 (+5.1 ps) and A2 (+6.9 ps), where flavour swaps and a 15 ps flow budget left too
+little, and met it from A3 on. The scan outputs, which no change aimed at before A3, varied
+with routing: bank 1's 110 um wire to the south pins was 27 ps slower in A3 than in the
+release top, and the partition output buffers could not stand beside the pins, because the
+channel beside a bank has no free site; the legalizer put them back 80 um below. A4's
+repeater on every wire over 60 um gave +31.7 ps, and A4's scripts are the grade's.

@@ -702,6 +702,56 @@ something are listed after the table.
      - 0
      - 7,130
      - 1,000.4
+   * - grade closure A1: the release 2.0 top's final stage again with the port window trade (top's own timing of the port classes)
+     - fib_top_f1100
+     - final stage
+     - +14.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 7,130
+     - 1,000.4
+   * - grade closure A2: request flow hold budget -15 ps (port classes)
+     - fib_top_f1100
+     - final stage
+     - -8.4
+     - -8.4
+     - +6.9
+     - 0
+     - 0
+     - 7,299
+     - 1,013.2
+   * - grade closure A3: budget -25 ps, window 20/12 ps, partition output buffers (port classes)
+     - fib_top_f1100
+     - final stage
+     - -12.4
+     - -20.0
+     - +13.4
+     - 0
+     - 
+     - 7,400
+     - 1,020.1
+   * - grade closure A4: A3 with repeaters on wires over 60 um (port classes)
+     - fib_top_f1100
+     - final stage
+     - +18.6
+     - 0
+     - +19.5
+     - 0
+     - 0
+     - 7,618
+     - 1,052.1
+   * - grade closure D1: A3's scripts on the rebuilt dispatch, development build (port classes)
+     - fib_top_f1100
+     - GDS, sign-off
+     - +17.8
+     - 0
+     - +18.9
+     - 0
+     - 0
+     - 7,401
+     - 1,019.3
 
 Records
 -------
@@ -718,6 +768,11 @@ Records
   interface and flat timing of both revisions; the top grid against the stack analysis with
   the grid attempts, the first release 1.1 run and its synthesis stop, the release 1.1
   run, and the release 2.0 run with release 1.1's files against a rebuild of its commit.
+- f1100_closure.rst: the grade's flat timing after release 2.0, with the split of the port
+  gap between the top's own timing and flat timing, the scan input exception and its check,
+  the unloaded dispatch buffer and the closure attempts A1 to A4 and D1 to D2 with their flat
+  timing. Their rows above give the top's own setup at SS and hold at FF over the port
+  classes (scripts/port_gap.tcl), not over every path; A3's DRC count was not kept.
 - f1100_trial.rst: the 1.1 GHz grade's trial through clock tree and repair, its path classes
   and the gate. Its rows above give the repair stage's own summary, within 0.8 ps of the
   path-class reports.
