@@ -222,6 +222,12 @@ dispatch rebuild (eight).
      - +39.8
      - +31.1
      - +17.8
+   * - D2
+     - A4's scripts on the rebuilt dispatch, the grade's scripts at this record
+     - +19.3
+     - +41.8
+     - +37.9
+     - +30.4
 
 .. list-table:: Flat timing of each candidate (ps)
    :header-rows: 1
@@ -289,10 +295,19 @@ dispatch rebuild (eight).
      - +17.4
      - +70.0
      - PASS
+   * - D2
+     - flow builds (make flat-timing-f1100 FLAT_DIR=build)
+     - +23.2
+     - +106.4
+     - +3.7
+     - +23.2
+     - +17.1
+     - +34.3
+     - PASS
 
 The FF hold of +3.7 ps from A2 on lies inside the banks, as in the bank's own sign-off. From
-A1 on the scan inputs read some 8,100 ps of setup under the multicycle. D1 reads no
-unannotated driver, where every earlier top read one (place2586).
+A1 on the scan inputs read some 8,100 ps of setup under the multicycle. D1 and D2 read
+no unannotated driver, where every earlier top read one (place2586).
 
 Per class: the scan inputs were closed by the exception, without a routed attempt. The
 update inputs met their margin at A1, A3, A4 and D1, and missed it at A2 (+12.7 ps), where
@@ -303,4 +318,57 @@ little, and met it from A3 on. The scan outputs, which no change aimed at before
 with routing: bank 1's 110 um wire to the south pins was 27 ps slower in A3 than in the
 release top, and the partition output buffers could not stand beside the pins, because the
 channel beside a bank has no free site; the legalizer put them back 80 um below. A4's
-repeater on every wire over 60 um gave +31.7 ps, and A4's scripts are the grade's.
+repeater on every wire over 60 um gave +31.7 ps, and D2 +30.4 ps on the rebuilt dispatch. A4's
+scripts are the grade's. The partition output buffer move stays in them, although its
+buffers do not stay beside the pins. A4 and D2 carry 217 and 206 more cells than A3 and D1,
+most of them the repeaters.
+
+Sign-off on the development build
+---------------------------------
+
+The grade's bank and dispatch and the tops D1 and D2 were signed off on the development
+build with ``signoff run NAME -j 2`` (partitions) and ``-j 6`` (tops), without --record,
+since the new exceptions change recorded figures and these are not release runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup at SS, hold at FF (ps)
+     - failed checks
+   * - fib_bank_f1100
+     - SIGNOFF FAIL, 27 passed
+     - +92.4, +3.7
+     - record: exceptions 4, recorded as 2; excepted endpoints 4, recorded as 0; multicycles not yet recorded
+   * - fib_dispatch_f1100 (rebuilt)
+     - SIGNOFF FAIL, 26 passed
+     - +60.4, +12.1
+     - record, as for the bank
+   * - fib_top_f1100 D1
+     - SIGNOFF FAIL, 28 passed
+     - +17.8, +15.8
+     - record (exceptions 10, recorded as 8), levels (the partitions' reports say FAIL)
+   * - fib_top_f1100 D2
+     - SIGNOFF FAIL, 28 passed
+     - +19.3, +14.2
+     - record (exceptions, and cell area 1,028.4 against 977.05 um2 and wire length 73,202 against 75,556 um, outside their tolerances), levels
+
+Every other check passed, the exceptions check among them, which notes that the scan_in
+multicycles are left to the project's proof. The equivalence check notes that it compared
+with scan_en at 0 only, which is the case that the proof needs. The failed checks are
+those that a --record run rewrites, and the levels check that reads the partitions'
+verdicts. These runs do not sign anything off; the release 2.1 run does, with --record, from
+a clean clone. Its dispatch will be routed at six threads, where this one was routed at
+eight, so its top will not equal D2.
+
+On D2 the grade's own checks that its changes touch read: SLVT 5.52% at the top and 14.10%
+in the dispatch, floorplan checks 7 of 7 at the top and in the dispatch, scan input reach
+PASS on 12 bits, scan shift PASS at the top (12 chains, 26,570 flops) and in the dispatch (2
+chains, 5,480 flops), the four-state reset simulation of the final netlists PASS in both
+reset orders, stack IR drop 5.762 mV VDD (0.823%) and 5.155 mV VSS (0.736%) against 3%, and
+flat timing as above. The bank's checks and the reset simulation of the RTL were not run
+again, since neither the bank nor the RTL changed. The final stage was run once more on D2's
+routed database after the port trade named its output pins from the timing path instead of
+taking Y, and gave a byte-identical DEF and netlist (66 swaps, port setup +1.1 to +20.0 ps in
+the stage's own timing).

@@ -752,6 +752,16 @@ something are listed after the table.
      - 0
      - 7,401
      - 1,019.3
+   * - grade closure D2: A4's scripts on the rebuilt dispatch, development build (port classes)
+     - fib_top_f1100
+     - GDS, sign-off
+     - +19.3
+     - 0
+     - +17.6
+     -
+     -
+     - 7,607
+     - 1,051.7
 
 Records
 -------
@@ -772,7 +782,9 @@ Records
   gap between the top's own timing and flat timing, the scan input exception and its check,
   the unloaded dispatch buffer and the closure attempts A1 to A4 and D1 to D2 with their flat
   timing. Their rows above give the top's own setup at SS and hold at FF over the port
-  classes (scripts/port_gap.tcl), not over every path; A3's DRC count was not kept.
+  classes (scripts/port_gap.tcl), not over every path. A3's DRC count was not kept, and D2's
+global and detailed routing logs were overwritten by a later rerun of the same stages that
+was stopped in detailed routing; D2's sign-off passed its routing and drc checks.
 - f1100_trial.rst: the 1.1 GHz grade's trial through clock tree and repair, its path classes
   and the gate. Its rows above give the repair stage's own summary, within 0.8 ps of the
   path-class reports.

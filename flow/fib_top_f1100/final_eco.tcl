@@ -13,8 +13,8 @@ proc window_slack {side corner args} {
   return [sta::time_sta_ui [[lindex $paths 0] slack]]
 }
 
-proc window_through {side corner inst} {
-  return [window_slack $side $corner -through [get_pins $inst/Y]]
+proc window_through {side corner pin} {
+  return [window_slack $side $corner -through [get_pins $pin]]
 }
 
 # the core_clk inputs of the request, result and update interfaces
@@ -32,7 +32,8 @@ proc window_ends {side corner margin} {
   return $ends
 }
 
-# the data cells of an endpoint's worst path, flops and clock cells left out
+# the data cells of an endpoint's worst path with their output pins, flops and clock cells
+# left out
 proc window_cells {side corner end} {
   set found {}
   foreach path_end [find_timing_paths -path_delay $side -corner $corner -to [get_pins $end] -group_path_count 1 -endpoint_path_count 1] {
@@ -42,7 +43,7 @@ proc window_cells {side corner end} {
       }
       set inst [get_full_name [$pin instance]]
       if {![regexp {^(clkbuf_|delaybuf_)} $inst] && ![regexp {^(SDF|DFF|ICG)} [get_property [$pin instance] ref_name]]} {
-        lappend found $inst
+        lappend found [list $inst [get_full_name $pin]]
       }
     }
   }
@@ -58,7 +59,7 @@ proc window_db_inst {name} {
   return $inst
 }
 
-proc window_try {inst steps side corner end margin keep_side keep_corner keep_margin} {
+proc window_try {inst pin steps side corner end margin keep_side keep_corner keep_margin} {
   set db_inst [window_db_inst $inst]
   if {$db_inst eq "NULL"} {
     error "window: no instance $inst in the database"
@@ -76,7 +77,7 @@ proc window_try {inst steps side corner end margin keep_side keep_corner keep_ma
   set slews [llength [slew_drivers]]
   $db_inst swapMaster $new_master
   set after [window_slack $side $corner -to [get_pins $end]]
-  if {$after > $before && [window_through $keep_side $keep_corner $inst] >= $keep_margin
+  if {$after > $before && [window_through $keep_side $keep_corner $pin] >= $keep_margin
       && [llength [slew_drivers]] <= $slews} {
     return 1
   }
@@ -89,11 +90,12 @@ proc window_repair {side corner margin steps keep_side keep_corner keep_margin} 
   foreach end [window_ends $side $corner $margin] {
     for {set round 0} {$round < 3} {incr round} {
       set changed 0
-      foreach inst [window_cells $side $corner $end] {
+      foreach cell [window_cells $side $corner $end] {
+        lassign $cell inst pin
         if {[window_slack $side $corner -to [get_pins $end]] >= $margin} {
           break
         }
-        incr changed [window_try $inst $steps $side $corner $end $margin $keep_side $keep_corner $keep_margin]
+        incr changed [window_try $inst $pin $steps $side $corner $end $margin $keep_side $keep_corner $keep_margin]
       }
       incr swaps $changed
       if {!$changed || [window_slack $side $corner -to [get_pins $end]] >= $margin} {
