@@ -323,6 +323,9 @@ scripts are the grade's. The partition output buffer move stays in them, althoug
 buffers do not stay beside the pins. A4 and D2 carry 217 and 206 more cells than A3 and D1,
 most of them the repeaters.
 
+D2's routed top with its partitions is drawn in runs/fib_top_f1100_d2_routed.png (make
+pictures-f1100's script on the development build).
+
 Sign-off on the development build
 ---------------------------------
 
