@@ -170,43 +170,43 @@ The status column gives what exists now. A status of planned means that the cove
      - serious
      - The port registers stay the first entries of their skid buffers and lose only their clock gates. They load every cycle through hold multiplexers whose selects come from flops, except the last level, which out_ready selects. rsp_ready stays unregistered and drives only that last level as a data path. No stage is added (specification, 1.1 GHz grade).
      - bench test=backpressure, test=move and test=reset_core on the grade's RTL and its final top netlist, flat timing at SS from rsp_ready, req_valid and upd_valid
-     - partly: the locked bench passes 16 of 16 on the grade's RTL, and the top's gate-level runs pass on its final netlist (sign-off run of fib_top_f1100 in the release 2.0 run, gatesim 24 of 24). Flat timing fails at SS on the update inputs (13 endpoints, worst -6.4 ps) and at FF on a request input's hold (-0.9 ps) (release 2.0 run, make flat-timing-f1100). The miss is listed in the README with the three routed attempts on the grade's flat timing (run records, Trial of the 1.1 GHz grade)
+     - passes: the locked bench passes 16 of 16 on the grade's RTL, and the top's gate-level runs pass on its final netlist (sign-off run of fib_top_f1100 in the release 2.1 run, gatesim 24 of 24). Flat timing passes at SS, TT and FF (release 2.1 run, make flat-timing-f1100): the update inputs +23.2 ps at SS and the request inputs' hold +17.1 ps at FF, where release 2.0 read -6.4 and -0.9 ps (run records, Closing the grade's flat timing)
    * - G2
      - The bound under updates is the latency plus 111 plus five cycles for each request that can wait ahead of the issue window (13 + 111 + 45 = 169). One more request-path cycle gives 170 and a stage that holds a request 175, while the bench compares only the measured latency (46) with 169, so the break would pass unnoticed.
      - moderate
      - No stage between the pins and the issue window, so the bound stays 169. A stage added later needs the bound derived again and held at 169 by limiting the waiting requests through req_ready.
      - bench test=update_burst, test=workload and test=move, message model at the grade's waiting count
-     - passes in the bench: latency 13, burst latency 46 against 169 (sign-off run of fib_top_f1100 in the release 2.0 run). The grade adds no waiting place, so the message model, whose waiting count is the release's, was not run again
+     - passes in the bench: latency 13, burst latency 46 against 169 (sign-off run of fib_top_f1100 in the release 2.1 run). The grade adds no waiting place, so the message model, whose waiting count is the release's, was not run again
    * - G3
      - The release lost 41, 76 and 91 ps of setup slack at SS between placement and routing in the bank, the dispatch and the top, and the top's update inputs alone lost 211 ps, mostly to hold buffers. A dispatch accepted at placement within 5% of the period would route near -120 ps.
      - serious
      - A trial of every level through clock tree synthesis and hold repair. The grade's RTL is frozen only when each level's setup slack there covers its release loss with margin.
      - a trial record for each level with setup slack after placement and after the trial's clock tree against the gate, and the first routed run compared with it
-     - bank met by reuse (+92.4 ps setup, +3.7 ps hold at 909 ps), dispatch met (+97.7 ps after the trial's tree and repair, routed +59.7 ps), top missed (+4.4 ps after the trial, routed +4.0 ps, the release 2.0 run's sign-off). The top's miss is listed in the README. Run records, Trial of the 1.1 GHz grade
+     - bank met by reuse (+92.4 ps setup, +3.7 ps hold at 909 ps), dispatch met (+97.7 ps after the trial's tree and repair, routed +59.7 ps in release 2.0 and +60.4 ps in release 2.1), top missed (+4.4 ps after the trial, routed +4.0 ps in the release 2.0 run's sign-off, +19.3 ps in release 2.1's after the closure work). The top's miss is listed in the README. Run records, Trial of the 1.1 GHz grade, and Closing the grade's flat timing
    * - G4
      - The slot of 75,300 um2 over a height of 215.46 um allows 1.72 um more width. A bank rebuilt at exactly 53% is 0.77 um wider and a dispatch at exactly 52% 0.66 um wider, so the top reaches 75,405 um2 before any growth for timing.
      - moderate
      - The bank keeps the routed outline of revision B, the dispatch grows only as far as the slot allows unless a channel narrows, timing is closed with threshold-voltage swaps before upsizing, and the top's width is projected from the trial.
      - floorplan check and the die-area and aspect goals of the grade's top, on the projected top and on the routed top
-     - passes on the routed top: 348.192 by 215.460 um, 75,021.4 um2, 1.616:1 (sign-off goals and scripts/check_floorplan.py, release 2.0 run); the trial projected the same die
+     - passes on the routed top: 348.192 by 215.460 um, 75,021.4 um2, 1.616:1 (sign-off goals and scripts/check_floorplan.py, release 2.0 and 2.1 runs); the trial projected the same die
    * - G5
      - The plan held that a third reset stage in the dispatch would make req_ready rise too late. The port logic takes its reset from the top's own synchronizer, so it would not. The rule that matters is that no port accepts a transfer while the partition behind it is in reset.
      - minor
      - Two stages leave the port logic's reset and the rise of req_ready and upd_ready as in the release. Each further stage moves the port logic's release one cycle later, and req_ready and upd_ready must still rise by the 8th core_clk edge after core_rst_n rises.
      - bench test=reset_core and test=reset_both, four-state reset simulation on the grade's RTL and netlists
-     - passes: the bench's reset runs and the four-state reset simulation on the grade's RTL and final netlists, both reset orders (release 2.0 run, make own-checks-f1100)
+     - passes: the bench's reset runs and the four-state reset simulation on the grade's RTL and final netlists, both reset orders (release 2.0 and 2.1 runs, make own-checks-f1100)
    * - C1
      - Port-class gap. The update inputs read 10.4 ps worse at SS and the request inputs' hold 2.6 ps worse at FF in flat timing than in the top's own sign-off, and the reference offset explains only 3.0 ps of the first and none of the second. A top closed to the offset alone could still fail flat timing.
      - serious
      - The worst update and request paths are reported in both sessions with the clock paths expanded and each gap split into reference arrival, capture clock and data. The top's port margins (16 ps setup at SS, 8 ps hold at FF) are the gaps plus 5 ps, and the change that widens the update window (a flavour trade on the routed top's port paths, with a hold budget 15 ps beyond sign-off's in the flow for the request inputs) was named with its expected gain before the next routed top.
      - the split in the run records (Closing the grade's flat timing), and flat timing on the next routed top
-     - partly: the split is recorded (run records, Closing the grade's flat timing), 10.4 ps at SS and 2.6 ps at FF, both in the reference arrival. Flat timing passes on every routed candidate from A1 on, and on the development top D1 the update inputs read +15.3 ps at SS and the request inputs' hold +17.4 ps at FF. The release 2.1 run is planned
+     - done: the split is recorded (run records, Closing the grade's flat timing), 10.4 ps at SS and 2.6 ps at FF, both in the reference arrival. Flat timing passes on every routed candidate from A1 on, and in the release 2.1 run the update inputs read +19.3 ps at SS in the top's own sign-off and +23.2 ps flat, the request inputs' hold +41.8 ps and +17.1 ps at FF, with the reference 1.2 ps (SS) and 1.9 ps (FF) from the top's own
    * - C2
      - Judging at global route. Flat timing needs each level's final netlist and parasitics, which the top lacks at global route, and the routed tops moved by -12.3 to +6.6 ps in setup between global route and the final stage, where the clock balance against the partitions also runs.
      - serious
      - Each candidate top is judged by flat timing on its final database. Global route screens on the top's own timer only.
      - flat timing of every routed candidate, in the run table
-     - done for A1 to A4 and D1 (run records, Closing the grade's flat timing, and the run table); global route was read only to follow the runs
+     - done for A1 to A4, D1 and D2 (run records, Closing the grade's flat timing, and the run table), and for the release 2.1 run's top, byte-identical to D2 (flat timing PASS at SS, TT and FF); global route was read only to follow the runs
    * - C3
      - Attempt count. The three earlier attempts all aimed at the scan inputs' slow edge, and the update and request classes had none, so they could not stand as misses after three attempts.
      - moderate
@@ -218,10 +218,10 @@ The status column gives what exists now. A status of planned means that the cove
      - moderate
      - A multicycle of 10 for setup and 9 for hold from the scan_in ports in func mode, with the equivalence check under scan_en low and the reach check of the final netlists (scan-in-reach-f1100) as its proof. The ports stay clocked, so sign-off keeps judging their budget and hold.
      - sign-off of the grade's three levels (sdc, exceptions, constrained, slack) and flat timing
-     - partly: the exception is in the grade's three constraint files. The sign-off runs of fib_bank_f1100 and fib_dispatch_f1100 and of the development top D1 passed sdc, exceptions, constrained and slack with it, and fail only their record check until --record writes the new exception count. scan-in-reach-f1100 passes on D1's netlists and was seen to fail on a bad one (Checks seen to fail). The release 2.1 run is planned
+     - done: the exception is in the grade's three constraint files. In the release 2.1 run the three grade configurations passed sign-off with --record and --release with it (sdc, exceptions, constrained and slack among their checks), scan-in-reach-f1100 passed on the final netlists (12 bits), and flat timing reads the scan inputs 8,139 ps or more of setup at SS and 18.9 ps or more of hold at FF. The reach check was seen to fail on a bad netlist (Checks seen to fail)
    * - C5
      - Release 1.1 rebuild. The grade top's stage scripts source the release top's, so a change to the hold budget or the port registers' clock made there would change fib_top and fib_top_revb.
      - moderate
      - The grade's changes are level settings and scripts of the grade's own levels. The release's common scripts gain only settings whose defaults keep them as they were (the stitch stage's removal of unloaded buffers, repair's wire-length limit) and a call to a level's own final_eco.tcl, which only the grade's top has.
      - the release 2.1 run's byte comparison of release 1.1's synthesis netlists and final DEFs
-     - partly: the release's common scripts gained settings whose defaults keep them as they were. On the development build the release top's final stage and the release dispatch's stitch and repair stages, run again with them, gave byte-identical DEF, netlist, SDC and databases, and a SPEF that differs only in its date line. The release 2.1 run's comparison is planned
+     - done: the release's common scripts gained settings whose defaults keep them as they were. In the release 2.1 run release 1.1's synthesis netlists and final DEFs of fib_bank, fib_dispatch, fib_top and fib_bank_revb match the release 2.0 sums, except the revision B bank's synthesis netlist, whose source attributes name the sources through the build folder's path (a plain folder here, a link to ../build in release 2.0); without those attributes it is equal, and built through such a link it gives the release 2.0 sum (run records, Release 2.1 run). Every recorded sign-off figure of release 1.1's five configurations repeats

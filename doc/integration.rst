@@ -220,7 +220,7 @@ The latencies come from the bench (test=update_burst) of each revision, against 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both revisions, one folder per revision and level (build/handoff/base/LEVEL and build/handoff/revb/LEVEL), for fib_bank, fib_dispatch and fib_top. Each revision folder holds a README.txt that lists every file with the database it was written from, the commit and the die of each level. ``make handoff-base`` and ``make handoff-revb`` build one revision each and check its folder. The 1.1 GHz grade gets a third folder, build/handoff/f1100, from ``make handoff-f1100``, with the revision B bank, the grade's dispatch and top, and constraints and views at 909 ps (specification, 1.1 GHz grade). The release 2.0 run wrote and checked it (run records, Release 2.0 run). The grade's flat timing misses its port budgets at SS on the scan inputs of the upper banks (scan_in[7] and scan_in[2], in func mode) and on the update inputs, and at FF on a request input's hold (README, open items). The top's views are written from the flat design, so each of these ports shows in the grade's views the larger setup or hold requirement that flat timing finds, and the chip's timing of the grade sees it there.
+``make handoff`` writes the views of both revisions, one folder per revision and level (build/handoff/base/LEVEL and build/handoff/revb/LEVEL), for fib_bank, fib_dispatch and fib_top. Each revision folder holds a README.txt that lists every file with the database it was written from, the commit and the die of each level. ``make handoff-base`` and ``make handoff-revb`` build one revision each and check its folder. The 1.1 GHz grade gets a third folder, build/handoff/f1100, from ``make handoff-f1100``, with the revision B bank, the grade's dispatch and top, and constraints and views at 909 ps (specification, 1.1 GHz grade). The release 2.1 run wrote and checked it (run records, Release 2.1 run), as the release 2.0 run had. In release 2.0 the grade's flat timing missed its port budgets at SS on the scan inputs of the upper banks and on the update inputs, and at FF on a request input's hold, and its views carried those misses. In release 2.1 the grade's flat timing passes at SS, TT and FF, the scan inputs under a multicycle in func mode (specification, 1.1 GHz grade, Closing the flat timing), and its top views equal flat timing within the tolerances at every compared port. The top's views are written from the flat design, so each port carries the setup or hold requirement that flat timing finds.
 
 .. list-table::
    :header-rows: 1

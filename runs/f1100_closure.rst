@@ -323,8 +323,9 @@ scripts are the grade's. The partition output buffer move stays in them, althoug
 buffers do not stay beside the pins. A4 and D2 carry 217 and 206 more cells than A3 and D1,
 most of them the repeaters.
 
-D2's routed top with its partitions is drawn in runs/fib_top_f1100_d2_routed.png (make
-pictures-f1100's script on the development build).
+D2's routed top with its partitions is drawn in runs/fib_top_f1100_routed.png (make
+pictures-f1100 in the release 2.1 run, whose grade top is byte-identical to D2; the picture
+of D2 made on the development build was the same file).
 
 Sign-off on the development build
 ---------------------------------
@@ -362,8 +363,8 @@ multicycles are left to the project's proof. The equivalence check notes that it
 with scan_en at 0 only, which is the case that the proof needs. The failed checks are
 those that a --record run rewrites, and the levels check that reads the partitions'
 verdicts. These runs do not sign anything off; the release 2.1 run does, with --record, from
-a clean clone. Its dispatch will be routed at six threads, where this one was routed at
-eight, so its top will not equal D2.
+a clean clone. Its dispatch was to be routed at six threads, where this one was routed at
+eight, and its top was expected to differ from D2; it did not (below).
 
 On D2 the grade's own checks that its changes touch read: SLVT 5.52% at the top and 14.10%
 in the dispatch, floorplan checks 7 of 7 at the top and in the dispatch, scan input reach
@@ -375,3 +376,14 @@ again, since neither the bank nor the RTL changed. The final stage was run once 
 routed database after the port trade named its output pins from the timing path instead of
 taking Y, and gave a byte-identical DEF and netlist (66 swaps, port setup +1.1 to +20.0 ps in
 the stage's own timing).
+
+The release 2.1 run
+-------------------
+
+The release 2.1 run (run records, Release 2.1 run), one make signoff on a clean clone of
+commit 8895b38, routed the grade's dispatch at six threads and gave the same final DEF and
+netlist as the development build's at eight, and a top byte-identical to D2. Its sign-off
+runs passed with --record and --release at every grade level, and make flat-timing-f1100
+passed with the figures given above for D2: SS +23.2 ps (the update inputs), TT +106.4 ps,
+FF hold +3.7 ps (inside the banks), the request inputs' hold +17.1 ps at FF, no unannotated
+driver. signoff/pending's row flat-timing-f1100 was removed after that run.

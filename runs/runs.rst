@@ -762,6 +762,86 @@ something are listed after the table.
      -
      - 7,607
      - 1,051.7
+   * - release 2.1, one make signoff at 8895b38
+     - fib_bank
+     - GDS, sign-off
+     - +133.0
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 15,662
+     - 3,142.1
+   * - release 2.1, one make signoff at 8895b38
+     - fib_dispatch
+     - GDS, sign-off
+     - +48.6
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 26,417
+     - 4,130.6
+   * - release 2.1, one make signoff at 8895b38
+     - fib_top
+     - GDS, sign-off
+     - +44.2
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 6,728
+     - 946.5
+   * - release 2.1, one make signoff at 8895b38 (ECO of the routed bank)
+     - fib_bank_revb
+     - GDS, sign-off
+     - +138.4
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 15,758
+     - 3,152.8
+   * - release 2.1, one make signoff at 8895b38
+     - fib_top_revb
+     - GDS, sign-off (the base top with the revision B bank)
+     - +44.2
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 6,728
+     - 946.5
+   * - release 2.1, one make signoff at 8895b38 (the revision B bank at 909 ps)
+     - fib_bank_f1100
+     - GDS, sign-off
+     - +92.4
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 15,758
+     - 3,152.8
+   * - release 2.1, one make signoff at 8895b38
+     - fib_dispatch_f1100
+     - GDS, sign-off
+     - +60.4
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 25,584
+     - 4,104.9
+   * - release 2.1, one make signoff at 8895b38
+     - fib_top_f1100
+     - GDS, sign-off
+     - +19.3
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 7,607
+     - 1,051.7
 
 Records
 -------
@@ -777,7 +857,9 @@ Records
   verdicts and slacks, the top's clock groups, IR drop per rail and layer, hold buffers by
   interface and flat timing of both revisions; the top grid against the stack analysis with
   the grid attempts, the first release 1.1 run and its synthesis stop, the release 1.1
-  run, and the release 2.0 run with release 1.1's files against a rebuild of its commit.
+  run, the release 2.0 run with release 1.1's files against a rebuild of its commit, and
+  the release 2.1 run with the grade's flat timing passing and release 1.1's files against
+  the release 2.0 sums.
 - f1100_closure.rst: the grade's flat timing after release 2.0, with the split of the port
   gap between the top's own timing and flat timing, the scan input exception and its check,
   the unloaded dispatch buffer and the closure attempts A1 to A4 and D1 to D2 with their flat

@@ -29,9 +29,10 @@ fib_bank_f1100,bench_unfenced_move_misses,0
 fib_bank_f1100,cell_area_um2,3066.23
 fib_bank_f1100,core_area_um2,12900.2
 fib_bank_f1100,die_area_um2,13562.4
-fib_bank_f1100,excepted_endpoints,0
-fib_bank_f1100,exceptions,2
+fib_bank_f1100,excepted_endpoints,4
+fib_bank_f1100,exceptions,4
 fib_bank_f1100,hold_slack_ns,0.003743
+fib_bank_f1100,multicycles,19
 fib_bank_f1100,period_ns,0.909
 fib_bank_f1100,power_mw,48.7101
 fib_bank_f1100,setup_slack_ns,0.092445
@@ -86,18 +87,19 @@ fib_dispatch_f1100,bench_lookups_per_kcycle,817
 fib_dispatch_f1100,bench_one_bank_lookups_per_kcycle,500
 fib_dispatch_f1100,bench_replayed_lookups,16
 fib_dispatch_f1100,bench_unfenced_move_misses,0
-fib_dispatch_f1100,cell_area_um2,4040.42
+fib_dispatch_f1100,cell_area_um2,4040.35
 fib_dispatch_f1100,core_area_um2,7876.35
 fib_dispatch_f1100,die_area_um2,8401.3
-fib_dispatch_f1100,excepted_endpoints,0
-fib_dispatch_f1100,exceptions,2
-fib_dispatch_f1100,hold_slack_ns,0.012895
+fib_dispatch_f1100,excepted_endpoints,4
+fib_dispatch_f1100,exceptions,4
+fib_dispatch_f1100,hold_slack_ns,0.012125
+fib_dispatch_f1100,multicycles,19
 fib_dispatch_f1100,period_ns,0.909
-fib_dispatch_f1100,power_mw,5.66992
-fib_dispatch_f1100,setup_slack_ns,0.05974
+fib_dispatch_f1100,power_mw,5.66958
+fib_dispatch_f1100,setup_slack_ns,0.060397
 fib_dispatch_f1100,synth_cells,21403
 fib_dispatch_f1100,timed_endpoints,23622
-fib_dispatch_f1100,wire_length_um,229235
+fib_dispatch_f1100,wire_length_um,229258
 fib_top,bench_burst_lookups_per_kcycle,610
 fib_top,bench_burst_max_latency,45
 fib_top,bench_gap_first_held_offset,-1
@@ -127,20 +129,21 @@ fib_top_f1100,bench_lookups_per_kcycle,817
 fib_top_f1100,bench_one_bank_lookups_per_kcycle,500
 fib_top_f1100,bench_replayed_lookups,16
 fib_top_f1100,bench_unfenced_move_misses,0
-fib_top_f1100,cell_area_um2,977.05
+fib_top_f1100,cell_area_um2,1028.4
 fib_top_f1100,core_area_um2,73945.3
 fib_top_f1100,die_area_um2,75021.4
 fib_top_f1100,die_aspect_ratio,1.61604
-fib_top_f1100,excepted_endpoints,428
-fib_top_f1100,exceptions,8
-fib_top_f1100,hold_slack_ns,0.001705
+fib_top_f1100,excepted_endpoints,452
+fib_top_f1100,exceptions,10
+fib_top_f1100,hold_slack_ns,0.014229
 fib_top_f1100,max_delays_ns,0.909
+fib_top_f1100,multicycles,19
 fib_top_f1100,period_ns,0.909
-fib_top_f1100,power_mw,203.372
-fib_top_f1100,setup_slack_ns,0.003963
+fib_top_f1100,power_mw,203.389
+fib_top_f1100,setup_slack_ns,0.019326
 fib_top_f1100,synth_cells,4062
 fib_top_f1100,timed_endpoints,7562
-fib_top_f1100,wire_length_um,75556
+fib_top_f1100,wire_length_um,73201.7
 fib_top_revb,bench_burst_lookups_per_kcycle,610
 fib_top_revb,bench_burst_max_latency,46
 fib_top_revb,bench_gap_first_held_offset,-1

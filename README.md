@@ -12,56 +12,21 @@ partitions, in two grades: 1.0 GHz (release 1.1, in the base revision and revisi
 |---|---|
 | ![routed top](runs/fib_top_routed.png) | ![routed grade top](runs/fib_top_f1100_routed.png) |
 
-## Toward release 2.1
+## Release 2.1
 
-The grade's flat timing, the one own check that release 2.0 misses, has been worked at its
-causes since release 2.0. The scripts in this commit build a different grade top (and a
-dispatch without its unloaded buffer) from release 2.0's, and the release 2.1 run, one
-`make signoff` of a clean clone, has not been made yet, so release 2.0 below is still the
-signed-off release. Release 1.1's scripts gained only settings whose defaults keep them as
-they were. Run record: runs/f1100_closure.rst.
-
-- Scan inputs: in func mode the paths from the scan_in ports carry a multicycle of 10 for
-  setup and 9 for hold in the grade's three constraint files. The equivalence check with
-  scan_en low and the new own check scan-in-reach-f1100 (each scan_in bit reaches only
-  buffers and one SI pin, seen to fail on a bad netlist) carry it.
-- Port inputs: the gap between the top's own timing and flat timing lies in the reference
-  register's arrival, 10.4 ps for the update inputs at SS and 2.6 ps for the request inputs'
-  hold at FF. The top now holds its port inputs to 16 ps of setup and 8 ps of hold, by
-  flavour swaps on the routed top and a 25 ps flow hold budget on the request inputs.
-- Scan outputs: repair puts a repeater on every top wire over 60 um, after the scan outputs
-  moved by 27 ps between routed tops.
-- Dispatch: the stitch stage's unloaded buffer (place2586) is traced to buffers that
-  placement put before the temporary scan connections, and removed in the grade.
-
-On the development build (not a clean run, dispatch routed at eight threads) the top built
-by these scripts (D2) reads, in flat timing, SS setup +23.2 ps, TT +106.4 ps and FF hold
-+3.7 ps (inside the banks, as in the bank's own run), with no unannotated driver, against
--86.7, +11.2 and -0.9 ps in release 2.0. Its own sign-off gives setup +19.3 ps and hold
-+14.2 ps; the grade's bank, dispatch and top sign-off runs there passed every check except
-the record check, whose exception count the new multicycle changes, and the top's levels
-check, which reads the partitions' verdicts. Both are rewritten by a --record run.
-signoff/pending keeps its flat-timing-f1100 row until the release 2.1 run confirms the
-pass.
-
-## Release 2.0
-
-Release 2.0 is release 1.1, unchanged, and the 1.1 GHz grade, built and signed off from one
-`make signoff` call. A clean clone of commit 60daf53 was built from an empty build folder
-(six threads a stage) from 18:47:16 to 23:05:05 (15,469 s): every level of both grades
-and revisions, `signoff run --record` on the eight configurations, then the project's own
-checks. All eight configurations passed. Every own check of release 1.1 passed, and every
-own check of the grade passed except flat timing, the grade's listed miss (below), so the
-call failed (make's exit status 2). `signoff run NAME --release` ran on each configuration
-as its record run ended (the revision B top's first one failed its record check on power,
-fixed in commit 29cd4c7 and run again; see below the table). `make handoff` wrote and
-checked the hand-off folders of both revisions and of the grade, with every top view equal
-to flat timing; it ran beside the own checks on a copy of the run's level folders, whose
-files were compared with the run's afterwards and are byte-identical. Release 1.1's
-synthesis netlists and final DEFs are byte-identical to those of a rebuild of the release
-1.1 commit (02a63ed) made beside the run; the release 1.1 run's own build folder was lost
-with a machine replacement before this run. Run record: runs/closure_runs.rst
-(Release 2.0 run).
+Release 2.1 is release 1.1, unchanged, and the 1.1 GHz grade with its flat timing closed at
+its causes, built and signed off from one `make signoff` call. A clean clone of commit
+8895b38 was built from an empty build folder (six threads a stage, three targets side by
+side) from 05:14:27 to 09:16:26 (14,519 s): every level of both grades and revisions,
+`signoff run --record` on the eight configurations, then `make own-checks` and `make
+own-checks-f1100`. All eight configurations passed at the first call, every own check of
+both grades passed ("own checks passed", "own checks of the grade passed"), and the call
+ended with exit status 0, the first release call to do so with the grade. `signoff run NAME
+--release` ran on each configuration as its record run ended, and `make handoff` wrote and
+checked the hand-off folders of both revisions and of the grade on a copy of the run's level
+folders, whose files equal the run's byte for byte, with every top view equal to flat timing
+within the specification's tolerances (grade: late clock-to-output within 1.66 ps, 414 ports
+at each corner). Run record: runs/closure_runs.rst (Release 2.1 run).
 
 | configuration | grade | sign-off with --record | signoff run --release |
 |---|---|---|---|
@@ -69,46 +34,79 @@ with a machine replacement before this run. Run record: runs/closure_runs.rst
 | fib_dispatch | 1.0 GHz, base and revision B | SIGNOFF PASS (27 passed) | SIGNOFF PASS (28 passed) |
 | fib_top | 1.0 GHz, base | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) |
 | fib_bank_revb | 1.0 GHz, revision B | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) |
-| fib_top_revb | 1.0 GHz, revision B | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed, second run at 29cd4c7; the first ended FAIL, see below) |
+| fib_top_revb | 1.0 GHz, revision B | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) |
 | fib_bank_f1100 | 1.1 GHz (the revision B bank) | SIGNOFF PASS (27 passed) | SIGNOFF PASS (28 passed) |
 | fib_dispatch_f1100 | 1.1 GHz | SIGNOFF PASS (26 passed) | SIGNOFF PASS (27 passed) |
 | fib_top_f1100 | 1.1 GHz | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) |
 
-The revision B top's first `--release` run ended SIGNOFF FAIL on the record check
-alone: power 201.23 mW against the recorded 194.75 mW. Its configuration named no report
-for its bank, and the sign-off command, which counts each bank with its own run's power,
-found two runs with that bank's GDS and RTL, fib_bank_revb and the grade's fib_bank_f1100
-(48.71 mW at 909 ps), and took the grade's. Commit 29cd4c7 names fib_bank_revb's report,
-as 60daf53 had done for the grade's top, and the run made again with it: SIGNOFF PASS, 30 passed, power 194.76 mW as recorded.
+The grade's setup at SS and hold at FF, per level and flat:
 
-signoff/pending holds one row, flat-timing-f1100, for the grade's flat timing, which is one
-of the project's own checks. Every miss of an own check stands there under a key without a
-colon until it passes; the release 2.0 account first said the list was empty, which left
-that miss out. The grade misses two of its own targets, each listed with its best figure in
-the open items:
+| level | setup at SS | hold at FF | clock insertion / skew at SS |
+|---|---|---|---|
+| fib_bank_f1100 (sign-off) | +92.4 ps | +3.7 ps | 299.3 / 30.3 ps |
+| fib_dispatch_f1100 (sign-off) | +60.4 ps | +12.1 ps | 300.0 / 22.0 ps |
+| fib_top_f1100 (sign-off, the top with the partitions' views) | +19.3 ps | +14.2 ps | 467.8 / 21.7 ps (top's registers) |
+| flat, make flat-timing-f1100 | +23.2 ps (update inputs, upd_key[68]); TT +106.4 ps | +3.7 ps (inside the banks); request inputs +17.1 ps | 481.4 / 32.2 ps (every register) |
 
-- Flat timing of the grade (the project's own check, make flat-timing-f1100) fails at SS on
-  the scan inputs of the upper banks (scan_in[7] into bank 3, -86.7 ps; scan_in[2] into
-  bank 1, -17.4 ps) and on the update inputs (-6.4 ps), and at FF on a request input's
-  hold (-0.9 ps). The top's own sign-off, which times each partition by its Liberty view,
-  passes: the bank's view does not carry the cost of the slow edge that the long top-level
-  wire gives its pin. Three attempts, each a further routed top, were made and none kept (runs/f1100_trial.rst):
-  repeaters halfway along the long inputs, the same inputs on wires with free tracks beside
-  them, and a buffer beside every partition input pin with a slow edge, which gave the best
-  flat figure, -5.7 ps at SS, but failed the top's own sign-off (-11.5 ps at scan_out[3]).
-  The limit is the length of the channels under the 500 ps scan budget that the
-  specification keeps at 909 ps: an upper bank's scan pins stand about 200 um from the
-  south pins, with one legal cell site between them. It stands in signoff/pending as
-  flat-timing-f1100.
-- The trial gate of the grade's top (specification, 1.1 GHz grade, Trial gate): +4.4 ps after
-  the trial's clock tree and repair against the 91 ps that the release's top lost from
-  placement to routing. The routed top signs off with +4.0 ps of setup and +1.7 ps of hold.
+Flat timing, the grade's own check, passes at SS, TT and FF, where release 2.0 failed
+(SS -86.7 ps, FF hold -0.9 ps). Its reference register stands within 1.9 ps of the top's
+own (-1.2 ps at SS, -0.5 at TT, -1.9 at FF), no driver is unannotated, and the scan inputs
+read from 8,139 ps (bank 1) upward at SS under their multicycle, with hold from 18.9 ps at
+FF. The worst scan output, bank 1's, reads +34.3 ps at SS. signoff/pending held the row
+flat-timing-f1100 through the run, which ended PASS for that check, and the row is removed
+(the list is empty again). The grade's top's `--release` run passed with that row in the
+list, as a row whose key has no colon is the project's own.
+
+The grade's other own checks: floorplan and utilization 7 of 7 at each level (dispatch
+4,104.9 um2 of cells over 7,876.3 um2, 52.1%; top 348.192 x 215.460 um, 1.616:1, widest
+channel 11.976 um), SLVT share (bank 8.95%, dispatch 14.10%, top 5.52%), scan shift of every
+chain (the top's 12 chains, 26,570 flops, and the dispatch's 2, 5,480 flops), the four-state
+reset simulation on the grade's RTL and final netlists in both reset orders, scan-in-reach
+(12 bits, each to buffers and one SI pin) and the stack IR analysis (VDD 5.762 mV, 0.823%;
+VSS 5.155 mV, 0.736%, against 3%). Release 1.1's own checks repeat the release 1.1 run's
+figures, flat timing of both revisions included (base SS +39.3 ps, FF hold +3.7 ps).
+
+Release 1.1's files: the synthesis netlists and final DEFs of fib_bank, fib_dispatch,
+fib_top and fib_bank_revb match the SHA-256 sums of the release 2.0 run (runs/closure_runs.rst)
+except fib_bank_revb's synthesis netlist, which differs only in its source attributes: the
+revision B sources are named build/revb/rtl/NAME.sv in this run and ../build/revb/rtl/NAME.sv
+in the release 2.0 run, whose build folder was a link to ../build. With those attributes
+left out the two netlists are equal, and the same commit built with build as such a link
+gave the release 2.0 sum. The final DEF that the ECO makes from that netlist is
+byte-identical. The grade's dispatch and top are byte-identical (final DEF and netlist) to
+the development build's D2 (runs/f1100_closure.rst), whose dispatch was routed at eight
+threads.
+
+What changed from release 2.0 (the RTL of both grades unchanged; release 1.1's scripts
+gained only settings whose defaults keep them as they were):
+
+- Scan inputs: in func mode the paths from the scan_in ports carry a multicycle of 10 for
+  setup and 9 for hold in the grade's three constraint files. In func mode scan_en is held
+  low, so no scan flop samples SI. The proof is each configuration's equivalence check,
+  which compares with scan_en at 0, and the own check scan-in-reach-f1100, which traces each
+  scan_in bit in the final netlists to buffers and one SI pin and was seen to fail on a
+  netlist with a bit wired to a D pin. The ports stay clocked, so sign-off still judges
+  their 500 ps budget and their hold, and shift mode times the same paths in full.
+- Port inputs: the gap between the top's own timing and flat timing lies in the reference
+  register's arrival, 10.4 ps for the update inputs at SS and 2.6 ps for the request
+  inputs' hold at FF (runs/f1100_closure.rst, Port gap split). The top now holds its port
+  inputs to 16 ps of setup at SS and 8 ps of hold at FF in its own timing: the routed top's
+  port paths trade cell flavours under hold and setup guards (flow/fib_top_f1100/final_eco.tcl),
+  which took the update inputs from +4.0 to +19.3 ps in the top's own timing and from -6.4
+  to +23.2 ps flat, and the flow repairs the request inputs' hold against a budget
+  25 ps beyond sign-off's (+1.7 to +41.8 ps own, -0.9 to +17.1 ps flat at FF).
+- Scan outputs: repair puts a repeater on every top wire over 60 um (max_wire_length), after
+  the scan outputs moved by 27 ps between routed tops; they read +30.4 ps in the top's own
+  timing (scripts/port_gap.tcl on D2, the same top) and bank 1's +34.3 ps flat.
+- Dispatch: the stitch stage's unloaded buffer (place2586) is traced to a buffer that
+  placement put before a flop's temporary scan connection, and removed in the grade
+  (remove_unloaded_scan_buffers); flat timing finds no unannotated driver.
 
 ## Targets and measured results
 
-Figures come from the release 2.0 run (build/signoff/CONFIGURATION/report.json, make
+Figures come from the release 2.1 run (build/signoff/CONFIGURATION/report.json, make
 own-checks, make own-checks-f1100 and make handoff) unless the run column names another.
-Release 1.1's figures equal those of the release 1.1 run. Timing is at the sign-off corners
+Release 1.1's figures equal those of the release 1.1 and 2.0 runs. Timing is at the sign-off corners
 with 5% derates; paths through the SRAM rest on its typical-only view, derated by 10%, and
 are estimates. Each level is timed by its own run, the top by the partitions' Liberty views;
 flat timing of all levels together is the project's own check. Each target cites the section
@@ -118,25 +116,25 @@ The grade's targets are the same in absolute terms, at a period of 909 ps (speci
 
 | target | specification | 1.0 GHz, base | 1.0 GHz, revision B | 1.1 GHz grade | run |
 |---|---|---|---|---|---|
-| setup at SS, func | no negative slack (Sign-off targets) | bank +133.0 ps, dispatch +48.6 ps, top +44.2 ps; flat +39.3 ps | bank +138.4 ps, top +44.2 ps; flat +38.7 ps | bank +92.4 ps, dispatch +59.7 ps, top +4.0 ps; flat -86.7 ps (fails, above) | sign-off runs; make flat-timing, flat-timing-revb, flat-timing-f1100 |
-| hold, every corner | no negative slack (Sign-off targets) | bank +3.7 ps (FF), dispatch +10.4 ps (FF), top +11.6 ps (FF); flat +3.7 ps (FF, inside a bank) | bank +3.7 ps (FF), top +11.6 ps (FF); flat +3.7 ps (FF, inside a bank) | bank +3.7 ps, dispatch +12.9 ps, top +1.7 ps (FF); flat -0.9 ps (FF, fails) | sign-off runs; flat timing |
-| shift mode | no negative slack (Clocks and modes) | setup at SS: bank +6.65 ns, dispatch +6.57 ns, top +0.41 ns; hold as in func | bank +6.66 ns, top +0.41 ns | bank +6.66 ns, dispatch +6.65 ns, top +0.37 ns | sign-off runs |
-| partition internal latency | 300 +/- 15 ps at SS, skew under 40 ps (Clocking) | bank 299.1 ps, skew 30.2 ps; dispatch 298.2 ps, skew 22.8 ps | bank 299.3 ps, skew 30.3 ps | bank 299.3 ps, skew 30.3 ps; dispatch 298.8 ps, skew 22.1 ps | sign-off runs (clock_latency_ns, clock_skew_ns) |
-| top's own register skew, routed | within the 30 ps share of the trunk and the top's registers (Clocking) | 16.1 ps at SS, 23.0 ps at FF | the base top's | 15.3 ps at SS, 13.6 ps at FF | build/fib_top/logs/final.log, build/fib_top_f1100/logs/final.log |
-| port budget reference | the top's and the flat run's within 5 ps (Clocking) | -0.2 ps (SS), -0.9 (TT), -3.2 (FF) | -0.3 ps (SS), -1.1 (TT), -3.4 (FF) | -3.0 ps (SS), -0.3 (TT), -0.2 (FF) | flat timing |
+| setup at SS, func | no negative slack (Sign-off targets) | bank +133.0 ps, dispatch +48.6 ps, top +44.2 ps; flat +39.3 ps | bank +138.4 ps, top +44.2 ps; flat +38.7 ps | bank +92.4 ps, dispatch +60.4 ps, top +19.3 ps; flat +23.2 ps (TT +106.4 ps) | sign-off runs; make flat-timing, flat-timing-revb, flat-timing-f1100 |
+| hold, every corner | no negative slack (Sign-off targets) | bank +3.7 ps (FF), dispatch +10.4 ps (FF), top +11.6 ps (FF); flat +3.7 ps (FF, inside a bank) | bank +3.7 ps (FF), top +11.6 ps (FF); flat +3.7 ps (FF, inside a bank) | bank +3.7 ps, dispatch +12.1 ps, top +14.2 ps (FF); flat +3.7 ps (FF, inside a bank) | sign-off runs; flat timing |
+| shift mode | no negative slack (Clocks and modes) | setup at SS: bank +6.65 ns, dispatch +6.57 ns, top +0.41 ns; hold as in func | bank +6.66 ns, top +0.41 ns | bank +6.66 ns, dispatch +6.65 ns, top +0.34 ns | sign-off runs |
+| partition internal latency | 300 +/- 15 ps at SS, skew under 40 ps (Clocking) | bank 299.1 ps, skew 30.2 ps; dispatch 298.2 ps, skew 22.8 ps | bank 299.3 ps, skew 30.3 ps | bank 299.3 ps, skew 30.3 ps; dispatch 300.0 ps, skew 22.0 ps | sign-off runs (clock_latency_ns, clock_skew_ns) |
+| top's own register skew, routed | within the 30 ps share of the trunk and the top's registers (Clocking) | 16.1 ps at SS, 23.0 ps at FF | the base top's | 21.7 ps at SS, 18.8 ps at FF | build/fib_top/logs/final.log, build/fib_top_f1100/logs/final.log |
+| port budget reference | the top's and the flat run's within 5 ps (Clocking) | -0.2 ps (SS), -0.9 (TT), -3.2 (FF) | -0.3 ps (SS), -1.1 (TT), -3.4 (FF) | -1.2 ps (SS), -0.5 (TT), -1.9 (FF) | flat timing |
 | SRAM clocks | 0 to 100 ps before their input flops (Clocking) | 18.7 to 59.3 ps early at SS and FF | the base bank's, clock tree frozen | the revision B bank's | build/fib_bank/reports/final_clock.rpt |
-| clock insertion, flat | at most 595 ps (Clocking) | 486.7 ps (SS), 377.9 (TT), 320.5 (FF) | 486.6 ps (SS), 377.9 (TT), 320.5 (FF) | 489.7 ps (SS), 379.7 (TT), 323.3 (FF) | flat timing |
-| clock skew, flat | at most 100 ps (Clocking) | 32.4 ps (SS), 29.8 (TT), 33.3 (FF) | 32.5 ps (SS), 30.1 (TT), 33.6 (FF) | 31.6 ps (SS), 29.3 (TT), 33.8 (FF) | flat timing |
+| clock insertion, flat | at most 595 ps (Clocking) | 486.7 ps (SS), 377.9 (TT), 320.5 (FF) | 486.6 ps (SS), 377.9 (TT), 320.5 (FF) | 481.4 ps (SS), 372.0 (TT), 315.7 (FF) | flat timing |
+| clock skew, flat | at most 100 ps (Clocking) | 32.4 ps (SS), 29.8 (TT), 33.3 (FF) | 32.5 ps (SS), 30.1 (TT), 33.6 (FF) | 32.2 ps (SS), 28.2 (TT), 31.6 (FF) | flat timing |
 | SRAM input hold | no negative slack (Clocking) | +8.6 ps at FF, +59.5 at SS | +12.2 ps at FF, +67.1 at SS | +12.2 ps at FF, +67.1 at SS | flat timing |
-| port budgets | req 400, rsp 450, upd 550 ps, ring 5 ns (interface, Top ports) | met in the top's run and in flat timing | met | met in the top's run (update inputs +4.0 ps); in flat timing the update inputs miss by -6.4 ps at SS | sign-off run of the top; flat timing |
-| top views against flat timing | setup and hold within 0.01 ps, clock-to-output within each output's tolerance, insertion within 0.01 ps (Top timing views) | setup 0.002 ps, hold 0.000 ps, insertion 0.000 ps; late clock-to-output 12.1 ps (SS) to 12.9 ps (FF) at scan_out[7] (3.9 kohm), early 0.45 ps at most; 414 ports at SS, TT and FF | the same figures | setup 0.002 ps, hold 0.000 ps, insertion 0.000 ps; late clock-to-output 1.46 ps (SS) to 1.23 ps (FF) at rsp_next_hop[14], early 0.13 ps at most; 414 ports at SS, TT and FF | make handoff (build/handoff_work/views_REVISION) |
+| port budgets | req 400, rsp 450, upd 550 ps, ring 5 ns (interface, Top ports) | met in the top's run and in flat timing | met | met in the top's run (update inputs +19.3 ps at SS, request inputs' hold +41.8 ps at FF) and in flat timing (update inputs +23.2 ps at SS, request inputs' hold +17.1 ps at FF); scan inputs under their func-mode multicycle | sign-off run of the top; flat timing |
+| top views against flat timing | setup and hold within 0.01 ps, clock-to-output within each output's tolerance, insertion within 0.01 ps (Top timing views) | setup 0.002 ps, hold 0.000 ps, insertion 0.000 ps; late clock-to-output 12.1 ps (SS) to 12.9 ps (FF) at scan_out[7] (3.9 kohm), early 0.45 ps at most; 414 ports at SS, TT and FF | the same figures | setup 0.002 ps, hold 0.000 ps, insertion 0.000 ps; late clock-to-output 1.66 ps (SS) to 1.45 ps (FF) at rsp_next_hop[20], early 0.16 ps at most; 414 ports at SS, TT and FF | make handoff (build/handoff_work/views_REVISION) |
 | throughput | at least 500 lookups per 1,000 cycles (Throughput) | 817 | 817 | 817 | bench test=workload |
 | latency without conflicts | at most 18 cycles (Pipeline and latency) | 13 | 13 | 13 | bench test=workload |
 | latency under an update stream | at most 169 cycles (Worst-case latency under updates) | 45 | 46 | 46 | bench test=update_burst |
 | moves without a fence | revision B: every lookup of a present key hits (Gap cycle and revision B) | not allowed (software fences moves) | 0 misses | 0 misses | bench test=move_unfenced |
 | ECO size | at most 400 cells added or moved per bank (Gap cycle and revision B) | | 137 added, 0 moved, 0 resized, 41 removed, no flop | the revision B bank | sign-off run of fib_bank_revb (goals, frozen) |
 | equivalence | final netlist equal to the RTL (Sign-off targets) | every level (equiv, rtl) | bank equal to the patched RTL and its resynthesized netlist | every level, to the grade's RTL | sign-off runs |
-| SLVT share | at most 25% per level (Threshold voltage) | bank 8.66%, dispatch 14.12%, top 4.31% (final netlists) | bank 8.95% | bank 8.95%, dispatch 14.10%, top 5.50% | scripts/vt_share.py |
+| SLVT share | at most 25% per level (Threshold voltage) | bank 8.66%, dispatch 14.12%, top 4.31% (final netlists) | bank 8.95% | bank 8.95%, dispatch 14.10%, top 5.52% | scripts/vt_share.py |
 | utilization, routed | bank 53%, dispatch 52% (Frozen outlines) | bank 53.5%, dispatch 52.9% | bank 53.6% | bank 53.6%, dispatch 52.1% | scripts/check_floorplan.py |
 | die area | bank 13,620, dispatch 8,480, top 75,300 um2 at most (Frozen outlines); the grade's partitions follow their cell area, its top at most 75,300 um2 (1.1 GHz grade, Floorplan at 909 ps) | 13,562.4, 8,336.0 and 74,928.4 um2 | the same outlines | 13,562.4, 8,401.3 and 75,021.4 um2 | sign-off runs (goals) |
 | top outline | aspect 1.55 to 1.65, channels at most 12 um (Frozen outlines) | 347.760 x 215.460 um, 1.614:1; widest channel 11.976 um | the same | 348.192 x 215.460 um, 1.616:1; widest channel 11.976 um | sign-off run; scripts/check_floorplan.py |
@@ -156,15 +154,15 @@ Cells per level, sign-off's count (no taps, fill, decap or macros):
 | fib_bank (QUEUE_DEPTH 24) | 11,574 | 15,662 | 143.100 x 94.776 | 5,877.8, 3,142.1 | 53.5% (target 53%) |
 | fib_bank_revb, also the grade's bank | 11,618 | 15,758 | 143.100 x 94.776 | 5,877.8, 3,152.8 | 53.6% |
 | fib_dispatch | 21,641 | 26,417 | 41.364 x 201.528 | 7,811.8, 4,130.6 | 52.9% (target 52%) |
-| fib_dispatch_f1100 | 21,403 | 25,585 | 41.688 x 201.528 | 7,876.3, 4,105.0 | 52.1% (target 52%) |
+| fib_dispatch_f1100 | 21,403 | 25,584 | 41.688 x 201.528 | 7,876.3, 4,104.9 | 52.1% (target 52%) |
 | fib_top (own cells) | 3,713 | 6,728 | 347.760 x 215.460 | | |
-| fib_top_f1100 (own cells) | 4,062 | 7,130 | 348.192 x 215.460 | | |
+| fib_top_f1100 (own cells) | 4,062 | 7,607 | 348.192 x 215.460 | | |
 
 Utilization is standard-cell area, taps and the clock tree included, over the core less the
 SRAMs (scripts/check_floorplan.py on build/LEVEL/final.odb). Sign-off's utilisation_pct
 counts differently (the bank's SRAMs among the cells) and is not the specification's figure.
 The whole engine has 95,793 routed cells in the 1.0 GHz base (4 x 15,662 + 26,417 + 6,728)
-and 95,747 in the grade (4 x 15,758 + 25,585 + 7,130).
+and 96,223 in the grade (4 x 15,758 + 25,584 + 7,607).
 
 ## The 1.1 GHz grade
 
@@ -197,9 +195,31 @@ pessimism removed, and the inputs, which have no hold budget outside, need 60 to
 hold delay at FF. Three changes to the port logic and its placement lifted the class from
 -9.0 ps to +4.4 ps. The grade's flow adds two level settings: delay in front of a clock gate
 whose leaves are all early (hoist_gate_delay, the dispatch) and a 100 ps repair margin
-(setup_repair_margin, the dispatch and the top).
+(setup_repair_margin, the dispatch and the top). Release 2.1 adds the grade's closure
+settings (release 2.1, above): the port window trade of the routed top (final_eco.tcl), a
+request hold budget 25 ps beyond sign-off's in the top's flow mode, repeaters on the top's
+wires over 60 um (max_wire_length) and the removal of unloaded scan buffers in the dispatch
+(remove_unloaded_scan_buffers). Its routed top signs off with +19.3 ps of setup and +14.2 ps
+of hold, and the grade's flat timing passes at SS, TT and FF.
 
 ## History
+
+### Release 2.0
+
+Release 2.0 was release 1.1, unchanged, and the 1.1 GHz grade, built and signed off from one
+`make signoff` call on a clean clone of commit 60daf53 (15,469 s). All eight configurations
+passed with `--record` and with `--release` (the revision B top's `--release` at its second
+run, after commit 29cd4c7 named fib_bank_revb's report for its banks: the first had counted
+the grade bank run's power and failed its record check). `make handoff` wrote and checked all
+three hand-off folders, and release 1.1's synthesis netlists and final DEFs were
+byte-identical to a rebuild of release 1.1's commit (02a63ed). Every own check of release
+1.1 passed. The grade's flat timing, one of its own checks, failed: at SS -86.7 ps on
+scan_in[7] into bank 3 (its SI checked at 909 ps), -17.4 ps on scan_in[2] into bank 1 and
+-6.4 ps on the update inputs, and at FF -0.9 ps on a request input's hold; the grade's top
+signed off with +4.0 ps of setup and +1.7 ps of hold. Release 2.0's account first said that
+signoff/pending held no row, which left that miss out; the row flat-timing-f1100 was added
+after it. Three routed attempts on the scan inputs' slow edge had been made and none kept
+(runs/f1100_trial.rst). Run record: runs/closure_runs.rst (Release 2.0 run).
 
 ### Release 1.1
 
@@ -269,7 +289,8 @@ first release run, at c4d8091, is recorded before it.
 The release's RTL is frozen as of commit 830f31e (rtl/ has not changed since; the routed
 runs of this pass called for no RTL change). The grade's RTL (eco/f1100/rtl.patch) is frozen
 as of commit 86befca, with the top's trial gate missed as listed in the open items; neither
-rtl/ nor eco/ has changed since, and release 2.0 is built from them at commit 60daf53. An RTL
+rtl/ nor eco/ has changed since, and releases 2.0 and 2.1 are built from them at commits
+60daf53 and 8895b38. The grade's closure for release 2.1 called for no RTL change. An RTL
 change after either needs a reason from a report, a review or a failing test, written in
 its commit message and its run record.
 
@@ -282,15 +303,15 @@ for every level (coverage at least 90% of lines and branches), the flow of fib_b
 global placement with its stage checks, the floorplan check on the placed bank, and
 `signoff run --early` on every level.
 
-The whole flow and sign-off are outside CI (4 h 18 min on this machine for both grades and
-revisions with the own checks, six threads a stage, three targets side by side; release 2.0
+The whole flow and sign-off are outside CI (4 h 2 min on this machine for both grades and
+revisions with the own checks, six threads a stage, three targets side by side; release 2.1
 run):
 
 | target | does |
 |---|---|
 | `make build/LEVEL/final.gds` | synthesis, floorplan, placement, scan, clock tree, repair, routing, fill, GDS of a level; the top waits for the partitions' final views |
 | `make build/fib_bank_revb/final.gds` | revision B of the bank: patched RTL synthesized, the changed register cones found and copied into the routed base bank, ECO routing, GDS |
-| `make signoff` | every level of both grades and revisions to GDS, `signoff run --record` on each of the eight configurations into build/signoff/NAME, then `make own-checks` and `make own-checks-f1100`; it fails while the grade's flat timing fails |
+| `make signoff` | every level of both grades and revisions to GDS, `signoff run --record` on each of the eight configurations into build/signoff/NAME, then `make own-checks` and `make own-checks-f1100`; it fails when any of them fails |
 | `make own-checks` | the project's own checks: floorplan and utilization on the routed databases, SLVT share, scan shift simulation of every chain, four-state reset simulation, flat timing and the stack IR analysis of each revision |
 | `make stack-ir`, `make stack-ir-revb` | static IR drop of the whole stack per rail, every partition's grid and cells in place, fed from the bumps (needs the sign-off runs' power) |
 | `make flat-timing`, `make flat-timing-revb` | flat timing, clock insertion and skew over every register of every level, SRAM input hold (needs the sign-off runs) |
@@ -335,24 +356,22 @@ run):
 
 ## Open items and known weaknesses
 
-- 1.1 GHz grade, flat timing: fails in the release 2.0 run (SS -86.7 ps on scan_in[7] into
-  bank 3, -6.4 ps on the update inputs, FF hold -0.9 ps on a request input), which stands in
-  signoff/pending. The scan inputs are now timed under a multicycle in func mode, and the
-  port inputs to margins set from the split of their gap, with repeaters on the top's long
-  wires; the development build's top D2 passes at SS, TT and FF (runs/f1100_closure.rst).
-  The release 2.1 run that would sign this off from a clean clone has not been made. Its
-  dispatch will be routed at six threads where the development build's was routed at eight,
-  so its top will differ from D2, with D2's margins (update inputs +19.3 ps, scan outputs
-  +30.4 ps at SS, request hold +41.8 ps at FF in the top's own timing) to absorb that. The
-  three earlier attempts on the scan inputs' slow edge (runs/f1100_trial.rst) are no longer
-  needed, since those paths are not functional.
+- 1.1 GHz grade, flat timing: passes in the release 2.1 run, by +23.2 ps at SS on the
+  update inputs, +17.1 ps of hold at FF on the request inputs and +3.7 ps of hold inside the
+  banks (as in the bank's own run). The port inputs' margins rest on the reference register,
+  which may move by 5 ps between the top's own timing and flat timing, and the update inputs
+  on a flavour trade made after the routed top's last repair (final_eco.tcl). A later
+  change to a partition or the top can take a few picoseconds from them; flat timing is the
+  check to run again. The scan inputs pass only under their func-mode multicycle, which
+  rests on the equivalence check with scan_en low and the reach check of the final netlists.
 - 1.1 GHz grade, trial gate missed in the top (+4.4 ps after the trial's tree and repair
   against the 91 ps that the release's top lost from placement to routing). Three changes to
   the port logic and its placement did not lift the update and scan port classes further.
   The limits are the port budgets kept at 909 ps (550 ps outside on the update port, 500 ps
   on scan in func mode, no hold budget), the timer's pessimism between a reference register
-  and the capturing one, and the reused bank's 102.9 ps scan_in setup. The routed top signs
-  off with +4.0 ps of setup and +1.7 ps of hold, so little room is left for a change.
+  and the capturing one, and the reused bank's 102.9 ps scan_in setup. The routed top of
+  release 2.1 signs off with +19.3 ps of setup and +14.2 ps of hold after the closure work
+  (release 2.0: +4.0 and +1.7 ps).
 - 1.1 GHz grade: the grade's dispatch held a buffer without a load (place2586), which flat
   timing read as an unannotated driver. Placement's repair had put it before a flop's
   temporary scan connection, and stitching left it driving nothing. The grade's dispatch
@@ -363,8 +382,8 @@ run):
 - The release's final stage looks up a register's clock leaf for hold swaps by its name
   with brackets escaped, but the escape map is written as a list whose backslashes Tcl
   removes, so registers with brackets in their names are never found and their leaves are
-  skipped. In the release 2.0 run's tops that branch found no register with a hold miss
-  (the final logs read 0 hold cells). The release's script is left as it is; the grade's
+  skipped. In the release 2.0 and 2.1 runs' tops that branch found no register with a hold
+  miss (the final logs read 0 hold cells). The release's script is left as it is; the grade's
   port trade escapes names correctly.
 - The sign-off rules of the tops (make signoff-top, signoff-top-revb, signoff-top-f1100)
   do not wait for the partitions' sign-off runs, whose reports the top's levels check
@@ -373,7 +392,13 @@ run):
 - The release 1.1 run's own build folder was lost with a machine replacement, so the
   release 2.0 run's release 1.1 files were compared with a rebuild of commit 02a63ed on the
   same machine, and in an earlier, cut-off release 2.0 run with the release 1.1 run's own
-  files (runs/closure_runs.rst, Release 2.0 run).
+  files (runs/closure_runs.rst, Release 2.0 run). The release 2.1 run was compared with the
+  release 2.0 run's SHA-256 sums.
+- The revision B bank's synthesis netlist names its sources by the path that the flow was
+  given, build/revb/rtl/NAME.sv, resolved through build/ when that is a link. Built in a
+  build folder that is a link to ../build (release 2.0 run) it reads ../build/revb/rtl, and
+  in a plain build folder (release 2.1 run) build/revb/rtl, so the file's hash differs while
+  its logic and the final DEF are the same. The base levels' netlists do not carry such paths.
 - 1.1 GHz grade: the AND-OR port select is a kit cell instantiated in the RTL, as the clock
   gates are, so the RTL is tied to the kit. The lint and the reset simulation read its kit
   model.
@@ -381,14 +406,14 @@ run):
   in the revision B top's `--release` run of the release 1.1 run, which ended SIGNOFF
   FAIL; the same run on the same build passed. The error means that the script was still open for
   writing when the command started it, inside the command; it was not traced further. It
-  did not recur in the release 2.0 run's `--release` runs.
+  did not recur in the release 2.0 and 2.1 runs' `--release` runs.
 - The top's final database is not byte-identical between the two release 1.1 runs (8 bytes
   longer in the second), while its DEF, netlist, SDC, GDS records and every sign-off figure
   are identical; the partitions' databases are identical. The difference was not traced.
 - Hold at FF is +11.6 ps at the top, +3.7 ps in the bank (both revisions) and +3.7 ps in
   flat timing inside a bank; a few picoseconds of change can reopen the bank's. The grade's
-  top has +1.7 ps of hold at FF and +4.0 ps of setup at SS in its own sign-off in release
-  2.0, and +14.2 and +19.3 ps on the development build's top D2.
+  top has +14.2 ps of hold at FF and +19.3 ps of setup at SS in its own sign-off in release
+  2.1 (+1.7 and +4.0 ps in release 2.0).
 - The top's hold buffers (2,419) are mostly structural: 878 on scan links between the top's
   own registers, whose shift paths have no logic, and 1,447 on the request and update
   inputs, which have a hold budget of 0 ps.
