@@ -56,6 +56,8 @@ signoff:
 -include mk/stackir.mk
 -include mk/f1100.mk
 -include mk/f1100_checks.mk
+-include mk/spares.mk
+-include mk/revc.mk
 
 clean:
 	rm -rf build/*

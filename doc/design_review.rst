@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, and the rows S1 to S5 come from a second review. The rows G1 to G5 come from the review of the plan for the 1.1 GHz grade, and C1 to C5 from the review of its plan for closing the grade's flat timing. The rows M1 to M3 are counterexamples found by the protocol models (Protocol models, Runs) that no review row already held. Each finding below is a case that fails under the plan as it stood, with the fix that the specification now carries. Bench runs are named by their test argument.
+The plan was reviewed before design work against the requirements alone, and the rows S1 to S5 come from a second review. The rows G1 to G5 come from the review of the plan for the 1.1 GHz grade, C1 to C5 from the review of its plan for closing the grade's flat timing, and E1 to E5 from the review of the plan for spare cells and revision C. The rows M1 to M3 are counterexamples found by the protocol models (Protocol models, Runs) that no review row already held. Each finding below is a case that fails under the plan as it stood, with the fix that the specification now carries. Bench runs are named by their test argument.
 
 The status column gives what exists now. A status of planned means that the covering run does not exist yet. The release run is the release 1.1 run of commit 02a63ed on an empty build folder, one make signoff, recorded in the run records (Closure runs, Release 1.1 run). Its sign-off figures equal those of release 1.0 (commit 430e9f1) and of the first release 1.1 run (commit c03e6f4). The testbench, coverage and mutant results come from the sign-off runs of that release run, in which the base top's bench passed 15 of 15 items, coverage reached 100% of lines and branches, and 30 of 30 mutants and 19 of 20 control mutants were killed. The surviving control mutant holds the reset of a bank's input-register valid flop inactive. In the revision B top's run the bench passed 16 of 16 items, coverage reached 100%, and 30 of 30 mutants and 19 of 20 control mutants were killed, the survivor being the same reset mutant. An earlier run left a second survivor, the replay's row compare inverted in u_bank0, because the replay sweeps then ran in one bank only. They now run in every bank, and that mutant fails the bank 0 presence sweep.
 
@@ -225,3 +225,33 @@ The status column gives what exists now. A status of planned means that the cove
      - The grade's changes are level settings and scripts of the grade's own levels. The release's common scripts gain only settings whose defaults keep them as they were (the stitch stage's removal of unloaded buffers, repair's wire-length limit) and a call to a level's own final_eco.tcl, which only the grade's top has.
      - the release 2.1 run's byte comparison of release 1.1's synthesis netlists and final DEFs
      - done: the release's common scripts gained settings whose defaults keep them as they were. In the release 2.1 run release 1.1's synthesis netlists and final DEFs of fib_bank, fib_dispatch, fib_top and fib_bank_revb match the release 2.0 sums, except the revision B bank's synthesis netlist, whose source attributes name the sources through the build folder's path (a plain folder here, a link to ../build in release 2.0); without those attributes it is equal, and built through such a link it gives the release 2.0 sum (run records, Release 2.1 run). Every recorded sign-off figure of release 1.1's five configurations repeats
+   * - E1
+     - Locked testbench. The run parity_dup writes a result word with bits 31:27 set into slot 2 and expects a hit with next hop 0x1f, because the locked model checks parity over 26:0 only. Under revision C that word is bad, so the lookup misses with the parity flag set, and the bench and gate simulation of fib_bank_revc and fib_top_revc fail. The locked model's revision argument knows only the base and revision B.
+     - serious
+     - Revision C's configurations run every locked run except parity_dup, whose reserved-bit case revision C reverses. A revision C bench in new files, with its own model of the word rule, repeats parity_dup's cases with revision C's outcome and adds the reserved-bit cases.
+     - bench and gate simulation of fib_bank_revc and fib_top_revc with the reserved-bit runs, and mutants of revision C's RTL
+     - planned
+   * - E2
+     - Spare flops with tied clocks. The stitch stage takes every SDFH cell and stops with "no clock port found" on a tied clock pin, the chain check counts spares as flops in no chain, check_setup in every stage's constraint check lists them as unclocked register pins and stops the flow, and flat timing faults on register clock pins that get no clock. The ECO stage runs both checks.
+     - serious
+     - Every step that lists registers or clock pins recognises spares by their instance prefix (constraint check, scan flop list, chain check, flat timing's clock-pin check, unloaded-buffer removal, scan shift, reset simulation, scan-in reach), with defaults that leave release 1.1 byte for byte.
+     - a test that plants one spare flop without the prefix and sees each check fail, and the release run's byte comparison of release 1.1
+     - planned
+   * - E3
+     - Held layers. The project's ECO stage destroys every touched net's wire and routes signals on M2 to M6, the router moves neighbours whatever their wire type, and lowering the top layer on a routed database stops at the old guides. Each reserved-bit row net that gains a spare input would be rerouted up to M6, so a frozen hold on M5 and M6 fails.
+     - serious
+     - The revision C stage routes in a scratch session from the routed bank's DEF, with every unchanged net special, only the new branches routed on M1 to M4, and their wiring spliced into the patched DEF. Connection points are chosen on nets without M5 or M6 wiring where the logic allows. V4 and V5 are held with M5 and M6.
+     - fib_bank_revc's frozen check with base_layers and layers, and the mask change list from the merged GDS
+     - planned
+   * - E4
+     - Utilization. The grade's dispatch has 4,104.9 um2 of cells over 7,876.3 um2 (52.1%). Spares of 2 to 3% raise it to 53.2 to 53.7%, beyond the floorplan check's 52% with one point of tolerance, and only the bank's target was to grow.
+     - moderate
+     - The targets of 53% and 52% stay, measured without spares in both partitions, and the spare area is reported beside them.
+     - the floorplan check of every grade level, with the spare area in its output
+     - planned
+   * - E5
+     - Dont_touch spares. OpenDB refuses to connect or disconnect a pin of a dont_touch instance, so the edit stops at the first spare that it takes off its tie net.
+     - minor
+     - The edit clears dont_touch on exactly the spares that it takes, and the run record lists them. base_layers still holds, since no cell moves.
+     - the revision C stage's log and fib_bank_revc's frozen check
+     - planned

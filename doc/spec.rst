@@ -1086,6 +1086,96 @@ A bank's scan outputs reach the south pins over some 200 um of channel, and the 
 
 The grade's dispatch removes any buffer that stitching leaves without a load on a former scan input net, so that flat timing annotates every driver.
 
+Spare cells and revision C
+--------------------------
+
+Release 3.0 builds the 1.1 GHz grade again with spare cells in every level, so that later changes can be made in the metal masks alone, and makes revision C on the grade's banks as the first such change. Release 1.1's five configurations are unchanged. The grade's RTL is unchanged too, and its bank is now built in full from it on the revision B bank's outline, pins and SRAM placement instead of being the 1.0 GHz revision B bank.
+
+Spare cells
+~~~~~~~~~~~
+
+Spares come in clusters of 22 cells. The gates take the RVT flavour, which the grade's timing repair uses most in every level (release 2.1 databases: 1,590 of 2,980 repair cells in the bank, 2,690 of 4,845 in the dispatch and 2,583 of 3,518 in the top), and the flops take the LVT flavour of every other scan flop.
+
+.. list-table:: Cluster
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - cells
+     - count
+     - inputs
+   * - INVx1, INVx2, BUFx2, BUFx4
+     - 4
+     - tied
+   * - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - 4
+     - tied
+   * - NOR3x1, NOR4xp75, NOR5xp2, OR3x1, OR4x1, OR5x1
+     - 6
+     - tied
+   * - AOI22x1, OAI22x1, XOR2x1, XNOR2x1
+     - 4
+     - tied
+   * - SDFHx1 (LVT)
+     - 2
+     - CLK, D, SI and SE tied
+   * - TIEHIx1, TIELOx1
+     - 2
+     -
+
+A cluster covers 2.858 um2. Every spare is named spare_K_CELL, where K is the cluster's number, and this prefix is the only way in which the flow and the project's checks recognise spares. Each input is tied to the cluster's own tie cells, about half to each, and each output is left open. Gates and tie cells are dont_touch. The flops are not, because the clock tree builder stops on a dont_touch flop, and since their clock is tied they join no clock tree and no scan chain.
+
+Clusters are created in the detailed placement stage, after global placement and the first electrical repair, and are legalized with the other cells. Their seeds lie on a regular lattice over the core. A seed over an SRAM or its halo moves to the nearest row area outside it, and a seed within half a pitch of another is dropped. Each bank also gets one cluster at the centre of its hit term (the response registers' fan-in) and one at the centre of each key channel's half compares (the match registers' fan-in), since a late change to the lookup lands there.
+
+.. list-table:: Cluster counts
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - level
+     - clusters
+     - derivation
+   * - bank
+     - 22
+     - 2% of the revision B bank's 3,142.1 um2 of routed cells is 62.8 um2, and 22 clusters cover 62.9 um2; three of them are the anchored ones
+   * - dispatch
+     - 29
+     - 2% of the grade dispatch's 4,104.9 um2 is 82.1 um2, and 29 clusters cover 82.9 um2
+   * - top
+     - as the reach needs
+     - the top's lattice seeds are kept only where a top cell lies within reach, which puts them along the channels and port strips
+
+Every placed standard cell lies within 20 um (Manhattan, from its centre to the farthest cell of the cluster) of a complete cluster, and the lattice pitch is chosen to meet this with margin for legalization. The own check spare-cells reports each level's counts by cell, spare area and share, that largest distance, and that every spare input is on a tie net and no spare output drives a load.
+
+Spares are counted apart in every cell and area figure. The utilization targets of 53% in the bank and 52% in the dispatch are measured without spares, and the floorplan check prints the spare area beside them.
+
+Every step that lists registers or clock pins leaves spare flops out by their prefix: the flow's constraint check (only spare pins are taken out of check_setup's unclocked and unconstrained lists), the stitch stage's scan flop list and chain check, the removal of unloaded buffers, flat timing's check of register clock pins, scan shift, reset simulation and scan-in reach. A design without spares gives the same results as before.
+
+Revision C
+~~~~~~~~~~
+
+Revision C adds the reserved bits to the result word check. A word is bad when its parity over bits 26:0 is odd or any of bits 31:27 is 1. A bad word never hits, and a bank pass reports parity_error when any word of its row is bad. Software writes the reserved bits as zero, so a well-formed table behaves as in the grade. The ports, the latency and every other rule are those of the grade.
+
+The row register holds all 32 bits of each word for the write-back, so the change is combinational in the compare cycle: per slot, a check of the reserved bits that joins the parity check ahead of the hit term and of the parity flag. The change is eco/revc/rtl.patch, which make revc-rtl applies to a copy of the grade's RTL in build/revc/rtl, and the patched bank is synthesized with the grade's settings, for equivalence.
+
+Revision C is made as a metal-only ECO on the routed grade bank (make build/fib_bank_revc/final.gds). The new logic is mapped onto the bank's spares, so no cell is added, moved, resized or removed, and the edit clears dont_touch on exactly the spares that it takes. The routing changes only on M1 to M4 and the vias V0 to V3, so M5, V4, V5 and M6 are held. The stage therefore routes in a scratch session read from the routed bank's DEF, in which every unchanged net is special and keeps its shapes, routes only the new branches on M1 to M4, and splices their wiring into the patched DEF. Connection points are taken on nets without M5 or M6 wiring where the logic allows, and their existing wires are kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - level
+     - configuration
+     - limits
+   * - bank
+     - signoff/fib_bank_revc.toml, with a [frozen] table on the grade bank
+     - signoff/fib_bank_f1100.limits.toml
+   * - top
+     - signoff/fib_top_revc.toml, the grade top's layout with the revision C bank
+     - signoff/fib_top_f1100.limits.toml
+
+The locked testbench's run parity_dup writes a word with bits 31:27 set and expects it to hit, which revision C reverses, so revision C's configurations run every other locked run. A revision C bench in new files, with its own model of the word rule, repeats parity_dup's cases with revision C's outcome, sets every reserved bit alone in every slot under a matching key of each class and expects no hit from that slot (the next slot's hit, or a miss) with the parity flag set, and checks that a word with zero reserved bits and good parity still hits.
+
+The mask change list is the layer-by-layer XOR of the merged GDS of fib_top_f1100 and fib_top_revc. Only metal and via layers up to M4 may differ, and only inside the banks.
+
 Sign-off targets
 ----------------
 

@@ -36,10 +36,23 @@ f1100-lint: $(F1100_RTL)
 # The dispatch's synthesis follows the files of its own hierarchy, so that a change to the
 # top's port logic leaves it as it is.
 F1100_DISPATCH_RTL := $(shell $(PYTHON) scripts/design_files.py designs/fib_dispatch_f1100.json)
-$(eval $(call level_rules,fib_dispatch_f1100,$(F1100_DISPATCH_RTL)))
-build/fib_dispatch_f1100/stamps/synth: $(F1100_RTL)
 # a grade stage also reads what the release's stage of its level reads
 $(foreach stage,$(stage_names) final,$(eval fib_dispatch_f1100_$(stage)_reads := $(call stage_inputs,fib_dispatch,$(stage))))
+$(eval $(call level_rules,fib_dispatch_f1100,$(F1100_DISPATCH_RTL)))
+build/fib_dispatch_f1100/stamps/synth: $(F1100_RTL)
+
+# The grade's bank: the release bank's flow and scripts on the grade's RTL and constraints,
+# with the revision B bank's outline, in build/fib_bank_f1100.
+F1100_BANK := build/fib_bank_f1100
+F1100_BANK_RTL := $(shell $(PYTHON) scripts/design_files.py designs/fib_bank_f1100.json)
+$(foreach stage,$(stage_names) final,$(eval fib_bank_f1100_$(stage)_reads := $(call stage_inputs,fib_bank,$(stage))))
+$(eval $(call level_rules,fib_bank_f1100,$(F1100_BANK_RTL)))
+build/fib_bank_f1100/stamps/synth: $(F1100_RTL)
+
+.PHONY: synth-bank-f1100 place-bank-f1100
+
+synth-bank-f1100: build/fib_bank_f1100/1_synth.v
+place-bank-f1100: $(call stage_file,fib_bank_f1100,dpl)
 
 .PHONY: synth-dispatch-f1100 place-dispatch-f1100 repair-dispatch-f1100
 
@@ -47,11 +60,10 @@ synth-dispatch-f1100: build/fib_dispatch_f1100/1_synth.v
 place-dispatch-f1100: $(call stage_file,fib_dispatch_f1100,dpl)
 repair-dispatch-f1100: $(call stage_file,fib_dispatch_f1100,repair)
 
-# The grade's top, on the partitions' views: the revision B bank's final views, which the
-# grade reuses, and the grade's dispatch, final or, for the trial, from its repair stage
-# (make trial-top-f1100).
+# The grade's top, on the partitions' views: the grade's bank and dispatch, final or, for the
+# trial, the dispatch from its repair stage (make trial-top-f1100).
 F1100_VIEW_DIR ?= build/views_f1100
-F1100_BANK_VIEWS ?= $(REVB_VIEW_DIR)/fib_bank
+F1100_BANK_VIEWS ?= $(F1100_VIEW_DIR)/fib_bank_f1100
 F1100_DISPATCH_VIEWS ?= $(F1100_VIEW_DIR)/fib_dispatch_f1100
 export F1100_BANK_VIEWS F1100_DISPATCH_VIEWS
 F1100_TOP_VIEWS := $(foreach views,$(F1100_BANK_VIEWS) $(F1100_DISPATCH_VIEWS),$(views).lef \
@@ -105,8 +117,16 @@ build/$(1)/final.odb: $(call stage_file,$(1),drt) build/$(1)/stamps/final
 build/$(1)/final.v build/$(1)/final.def build/$(1)/final.spef build/$(1)/final.sdc: build/$(1)/final.odb ;
 endef
 
+$(eval $(call f1100_route_rules,fib_bank_f1100))
 $(eval $(call f1100_route_rules,fib_dispatch_f1100))
 $(eval $(call f1100_route_rules,fib_top_f1100))
+
+build/fib_bank_f1100/final.gds: build/fib_bank_f1100/final.odb flow/common/stream.py
+	@echo "fib_bank_f1100: gds"
+	@$(PYTHON_EXE) flow/common/stream.py --def build/fib_bank_f1100/final.def --top fib_bank \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(CELL_LEFS) $(SRAM_LEF) --gds $(CELL_GDS) \
+	  --black-box 'fakeram_256x128' --out $@ > build/fib_bank_f1100/logs/gds.log 2>&1 \
+	  || { tail -n 30 build/fib_bank_f1100/logs/gds.log; exit 1; }
 
 build/fib_dispatch_f1100/final.gds: build/fib_dispatch_f1100/final.odb flow/common/stream.py
 	@echo "fib_dispatch_f1100: gds"
@@ -114,47 +134,51 @@ build/fib_dispatch_f1100/final.gds: build/fib_dispatch_f1100/final.odb flow/comm
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(CELL_LEFS) --gds $(CELL_GDS) --out $@ \
 	  > build/fib_dispatch_f1100/logs/gds.log 2>&1 || { tail -n 30 build/fib_dispatch_f1100/logs/gds.log; exit 1; }
 
-# views of the grade's dispatch for its top, one corner a session, as the release's are made
-$(F1100_VIEW_DIR)/fib_dispatch_f1100.lef $(F1100_VIEW_DIR)/fib_dispatch_f1100_slow.lib $(F1100_VIEW_DIR)/fib_dispatch_f1100_slow.latency &: \
-    build/fib_dispatch_f1100/final.odb flow/common/views.tcl
+# views of the grade's partitions for its top, one corner a session, as the release's are made
+define f1100_view_rules
+$(F1100_VIEW_DIR)/$(1).lef $(F1100_VIEW_DIR)/$(1)_slow.lib $(F1100_VIEW_DIR)/$(1)_slow.latency &: build/$(1)/final.odb flow/common/views.tcl
 	@mkdir -p $(F1100_VIEW_DIR)
-	@LEVEL=fib_dispatch_f1100 CORNER=slow VIEW_DIR=$(F1100_VIEW_DIR) $(OPENROAD) -exit -no_init flow/common/views.tcl \
-	  > build/fib_dispatch_f1100/logs/views_slow.log 2>&1 || { tail -n 30 build/fib_dispatch_f1100/logs/views_slow.log; exit 1; }
+	@LEVEL=$(1) CORNER=slow VIEW_DIR=$(F1100_VIEW_DIR) $(OPENROAD) -exit -no_init flow/common/views.tcl \
+	  > build/$(1)/logs/views_slow.log 2>&1 || { tail -n 30 build/$(1)/logs/views_slow.log; exit 1; }
 
-$(F1100_VIEW_DIR)/fib_dispatch_f1100_%.lib $(F1100_VIEW_DIR)/fib_dispatch_f1100_%.latency: build/fib_dispatch_f1100/final.odb flow/common/views.tcl
+$(F1100_VIEW_DIR)/$(1)_%.lib $(F1100_VIEW_DIR)/$(1)_%.latency: build/$(1)/final.odb flow/common/views.tcl
 	@mkdir -p $(F1100_VIEW_DIR)
-	@LEVEL=fib_dispatch_f1100 CORNER=$* VIEW_DIR=$(F1100_VIEW_DIR) $(OPENROAD) -exit -no_init flow/common/views.tcl \
-	  > build/fib_dispatch_f1100/logs/views_$*.log 2>&1 || { tail -n 30 build/fib_dispatch_f1100/logs/views_$*.log; exit 1; }
+	@LEVEL=$(1) CORNER=$$* VIEW_DIR=$(F1100_VIEW_DIR) $(OPENROAD) -exit -no_init flow/common/views.tcl \
+	  > build/$(1)/logs/views_$$*.log 2>&1 || { tail -n 30 build/$(1)/logs/views_$$*.log; exit 1; }
+endef
 
-$(foreach suffix,gds v spef sdc,$(eval $(F1100_VIEW_DIR)/fib_dispatch_f1100.$(suffix): build/fib_dispatch_f1100/final.$(suffix) ; \
-  @mkdir -p $(F1100_VIEW_DIR) && cp $$< $$@))
+$(eval $(call f1100_view_rules,fib_bank_f1100))
+$(eval $(call f1100_view_rules,fib_dispatch_f1100))
+$(foreach level,fib_bank_f1100 fib_dispatch_f1100,$(foreach suffix,gds v spef sdc,\
+  $(eval $(F1100_VIEW_DIR)/$(level).$(suffix): build/$(level)/final.$(suffix) ; @mkdir -p $(F1100_VIEW_DIR) && cp $$< $$@)))
 
 F1100_DISPATCH_FILES := $(foreach suffix,lef gds v spef sdc,$(F1100_VIEW_DIR)/fib_dispatch_f1100.$(suffix)) \
   $(foreach corner,slow fast typ,$(F1100_VIEW_DIR)/fib_dispatch_f1100_$(corner).lib $(F1100_VIEW_DIR)/fib_dispatch_f1100_$(corner).latency)
-F1100_BANK_FILES := $(foreach suffix,lef gds v spef sdc,$(REVB_VIEW_DIR)/fib_bank.$(suffix)) \
-  $(foreach corner,slow fast typ,$(REVB_VIEW_DIR)/fib_bank_$(corner).lib $(REVB_VIEW_DIR)/fib_bank_$(corner).latency)
+F1100_BANK_FILES := $(foreach suffix,lef gds v spef sdc,$(F1100_VIEW_DIR)/fib_bank_f1100.$(suffix)) \
+  $(foreach corner,slow fast typ,$(F1100_VIEW_DIR)/fib_bank_f1100_$(corner).lib $(F1100_VIEW_DIR)/fib_bank_f1100_$(corner).latency)
 
 # the top's GDS with the revision B bank and the grade's dispatch merged in
-build/fib_top_f1100/final.gds: build/fib_top_f1100/final.odb $(REVB_VIEW_DIR)/fib_bank.lef build/fib_bank_revb/final.gds \
+build/fib_top_f1100/final.gds: build/fib_top_f1100/final.odb $(F1100_VIEW_DIR)/fib_bank_f1100.lef build/fib_bank_f1100/final.gds \
     $(F1100_VIEW_DIR)/fib_dispatch_f1100.lef build/fib_dispatch_f1100/final.gds flow/common/stream.py flow/fib_top/place_blocks.py
 	@echo "fib_top_f1100: gds"
 	@$(PYTHON_EXE) flow/common/stream.py --def build/fib_top_f1100/final.def --top fib_top \
-	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(CELL_LEFS) $(SRAM_LEF) $(REVB_VIEW_DIR)/fib_bank.lef \
-	  $(F1100_VIEW_DIR)/fib_dispatch_f1100.lef --gds $(CELL_GDS) build/fib_bank_revb/final.gds build/fib_dispatch_f1100/final.gds \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(CELL_LEFS) $(SRAM_LEF) $(F1100_VIEW_DIR)/fib_bank_f1100.lef \
+	  $(F1100_VIEW_DIR)/fib_dispatch_f1100.lef --gds $(CELL_GDS) build/fib_bank_f1100/final.gds build/fib_dispatch_f1100/final.gds \
 	  --black-box 'fakeram_256x128' --out $@ > build/fib_top_f1100/logs/gds.log 2>&1 \
 	  || { tail -n 30 build/fib_top_f1100/logs/gds.log; exit 1; }
 	@$(PYTHON_EXE) flow/fib_top/place_blocks.py --def build/fib_top_f1100/final.def --gds $@ --top fib_top \
 	  --blocks fib_bank fib_dispatch >> build/fib_top_f1100/logs/gds.log 2>&1 \
 	  || { tail -n 30 build/fib_top_f1100/logs/gds.log; rm -f $@; exit 1; }
 
-.PHONY: route-dispatch-f1100 views-f1100 route-top-f1100 signoff-bank-f1100 signoff-dispatch-f1100 signoff-top-f1100
+.PHONY: route-bank-f1100 route-dispatch-f1100 views-f1100 route-top-f1100 signoff-bank-f1100 signoff-dispatch-f1100 signoff-top-f1100
 
+route-bank-f1100: build/fib_bank_f1100/final.gds
 route-dispatch-f1100: build/fib_dispatch_f1100/final.gds
-views-f1100: $(F1100_DISPATCH_FILES)
+views-f1100: $(F1100_BANK_FILES) $(F1100_DISPATCH_FILES)
 route-top-f1100: build/fib_top_f1100/final.gds
 
-# sign-off of the grade: the revision B bank as it is, the grade's dispatch and top
-signoff-bank-f1100: $(REVB_BANK)/final.gds $(F1100_RTL)
+# sign-off of the grade's bank, dispatch and top
+signoff-bank-f1100: build/fib_bank_f1100/final.gds $(F1100_RTL)
 	$(SIGNOFF) run signoff/fib_bank_f1100.toml -j $(PARTITION_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fib_bank_f1100
 
 signoff-dispatch-f1100: build/fib_dispatch_f1100/final.gds $(F1100_RTL)
@@ -165,12 +189,12 @@ signoff-top-f1100: build/fib_top_f1100/final.gds $(F1100_BANK_FILES) $(F1100_DIS
 
 # layout pictures of the grade's routed dispatch and top, the top drawn with its partitions
 .PHONY: pictures-f1100
-pictures-f1100: build/fib_dispatch_f1100/final.odb build/fib_top_f1100/final.odb $(REVB_BANK)/final.odb
+pictures-f1100: build/fib_bank_f1100/final.odb build/fib_dispatch_f1100/final.odb build/fib_top_f1100/final.odb
 	@mkdir -p build/pictures
 	ODB=build/fib_dispatch_f1100/final.odb PNG=build/pictures/fib_dispatch_f1100_routed.png \
 	  $(OPENROAD) -exit -no_init scripts/layout_png.tcl
 	ODB=build/fib_top_f1100/final.odb PNG=build/pictures/fib_top_f1100_routed.png \
-	  PARTITIONS="fib_bank=$(REVB_BANK)/final.odb fib_dispatch=build/fib_dispatch_f1100/final.odb" \
+	  PARTITIONS="fib_bank=build/fib_bank_f1100/final.odb fib_dispatch=build/fib_dispatch_f1100/final.odb" \
 	  $(OPENROAD) -exit -no_init scripts/layout_png.tcl
 
 .DEFAULT_GOAL := $(f1100_saved_goal)

@@ -9,8 +9,9 @@ REVB_BANK_BUILD ?= build/fib_bank_revb
 REVB_VIEW_DIR ?= build/views_revb
 REVB_TOP_GDS ?= build/fib_top_revb/final.gds
 
-# 1.1 GHz grade: the revision B bank as it is, and the grade's dispatch and top
+# 1.1 GHz grade: the grade's bank, dispatch and top
 F1100_VIEW_DIR ?= build/views_f1100
+F1100_BANK_BUILD ?= build/fib_bank_f1100
 F1100_DISPATCH_BUILD ?= build/fib_dispatch_f1100
 F1100_TOP_BUILD ?= build/fib_top_f1100
 
@@ -160,18 +161,21 @@ endef
 $(eval $(call handoff_revision,base,$(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level)/die.txt)))
 $(eval $(call handoff_revision,revb,$(handoff_die_revb)))
 
-# The 1.1 GHz grade. The bank's files are revision B's, and only its constraints are written
-# again, from the grade's own SDC at 909 ps. The dispatch's and the top's files come from the
-# grade's builds and views under the cell names. The flow levels fib_dispatch_f1100 and
-# fib_top_f1100 read the grade's settings and partition views.
+# The 1.1 GHz grade. Each level's files come from the grade's builds and views under the cell
+# names. The flow levels fib_bank_f1100, fib_dispatch_f1100 and fib_top_f1100 read the grade's
+# settings and partition views.
 f1100_dir := $(HANDOFF_DIR)/f1100
 f1100_sdc = flow/$(1)_f1100/$(1)_f1100.sdc
 
 # bank
-$(foreach name,$(filter-out %.sdc,$(call handoff_names,fib_bank)),\
-  $(eval $(call handoff_copy,$(f1100_dir)/fib_bank/$(name),$(revb_dir)/fib_bank/$(name))))
+$(eval $(call handoff_copy,$(f1100_dir)/fib_bank/fib_bank.gds,$(F1100_BANK_BUILD)/final.gds))
+$(eval $(call handoff_copy,$(f1100_dir)/fib_bank/fib_bank.v,$(F1100_BANK_BUILD)/final.v))
+$(eval $(call handoff_copy,$(f1100_dir)/fib_bank/fib_bank.lef,$(F1100_VIEW_DIR)/fib_bank_f1100.lef))
+$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_copy,$(f1100_dir)/fib_bank/fib_bank_$(corner).lib,$(F1100_VIEW_DIR)/fib_bank_f1100_$(corner).lib)))
+$(eval $(call handoff_extract,$(f1100_dir)/fib_bank,fib_bank,$(F1100_BANK_BUILD)/final.odb,$(HANDOFF_WORK)/fib_bank_f1100))
 $(foreach mode,$(HANDOFF_MODES),\
-  $(eval $(call handoff_sdc,$(f1100_dir)/fib_bank,fib_bank,$(REVB_BANK_BUILD)/final.odb,$(HANDOFF_WORK)/fib_bank_f1100,$(mode),fib_bank,$(call f1100_sdc,fib_bank))))
+  $(eval $(call handoff_sdc,$(f1100_dir)/fib_bank,fib_bank,$(F1100_BANK_BUILD)/final.odb,$(HANDOFF_WORK)/fib_bank_f1100,$(mode),fib_bank_f1100,$(call f1100_sdc,fib_bank))))
 
 # dispatch
 $(eval $(call handoff_copy,$(f1100_dir)/fib_dispatch/fib_dispatch.gds,$(F1100_DISPATCH_BUILD)/final.gds))
@@ -199,11 +203,11 @@ $(HANDOFF_WORK)/fib_top_f1100/fib_top.lef: $(F1100_TOP_BUILD)/final.odb flow/com
 	  flow/common/handoff_view_lef.tcl > $(@D)/lef.log 2>&1 || { tail -n 30 $(@D)/lef.log; exit 1; }
 
 handoff_entries_f1100 := \
-  $(call handoff_entries,fib_bank,$(REVB_BANK_BUILD)/final.odb,$(HANDOFF_WORK)/fib_bank_revb/die.txt,$(REVB_VIEW_DIR)/fib_bank.gds,$(REVB_BANK_BUILD)/final.v,$(REVB_VIEW_DIR)) \
+  $(call handoff_entries,fib_bank,$(F1100_BANK_BUILD)/final.odb,$(HANDOFF_WORK)/fib_bank_f1100/die.txt,$(F1100_BANK_BUILD)/final.gds,$(F1100_BANK_BUILD)/final.v,,,$(F1100_VIEW_DIR)/fib_bank_f1100) \
   $(call handoff_entries,fib_dispatch,$(F1100_DISPATCH_BUILD)/final.odb,$(HANDOFF_WORK)/fib_dispatch_f1100/die.txt,$(F1100_DISPATCH_BUILD)/final.gds,$(F1100_DISPATCH_BUILD)/final.v,,,$(F1100_VIEW_DIR)/fib_dispatch_f1100) \
   $(call handoff_entries,fib_top,$(F1100_TOP_BUILD)/final.odb,$(HANDOFF_WORK)/fib_top_f1100/die.txt,$(F1100_TOP_BUILD)/final.gds,$(F1100_TOP_BUILD)/final.v,,$(HANDOFF_DIR)/f1100,$(HANDOFF_WORK)/fib_top_f1100/fib_top)
 
-handoff_die_f1100 := $(HANDOFF_WORK)/fib_bank_revb/die.txt $(HANDOFF_WORK)/fib_dispatch_f1100/die.txt $(HANDOFF_WORK)/fib_top_f1100/die.txt
+handoff_die_f1100 := $(HANDOFF_WORK)/fib_bank_f1100/die.txt $(HANDOFF_WORK)/fib_dispatch_f1100/die.txt $(HANDOFF_WORK)/fib_top_f1100/die.txt
 handoff_constraints_f1100 := $(foreach level,$(LEVELS),$(level)=$(call f1100_sdc,$(level)))
 
 $(eval $(call handoff_revision,f1100,$(handoff_die_f1100),$(handoff_constraints_f1100),--core-period 909 --view-sdc $(call f1100_sdc,fib_top)))

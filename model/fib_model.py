@@ -12,6 +12,7 @@ NEXT_HOP_MASK = (1 << 24) - 1
 RESULT_CLASS_BIT = 24
 RESULT_VALID_BIT = 25
 RESULT_PARITY_BIT = 26
+RESULT_RESERVED_LOW = 27
 
 # row i gives output bit i, and bit j of a row selects fold bit j
 HASH_SUBNET = (
@@ -29,6 +30,15 @@ HASH_HOST = (
 
 WORD_MASK = (1 << 32) - 1
 HALF_MASK = (1 << 64) - 1
+RESERVED_MASK = WORD_MASK & ~((1 << RESULT_RESERVED_LOW) - 1)
+
+# the grade has revision B's function, and revision C adds the reserved bits to the word
+# check
+REVISION_BASE = "base"
+REVISION_B = "b"
+REVISION_C = "c"
+REVISIONS = (REVISION_BASE, REVISION_B, REVISION_C)
+REPLAY_REVISIONS = (REVISION_B, REVISION_C)
 
 
 def parity(value):
@@ -93,6 +103,7 @@ class ResultWord:
     klass: int
     valid: bool
     parity_ok: bool
+    reserved: int
 
 
 def encode_result(next_hop, klass, valid=True):
@@ -106,8 +117,16 @@ def decode_result(word):
         next_hop=word & NEXT_HOP_MASK,
         klass=(word >> RESULT_CLASS_BIT) & 1,
         valid=bool((word >> RESULT_VALID_BIT) & 1),
-        parity_ok=parity(word & ((1 << 27) - 1)) == 0,
+        parity_ok=parity(word & ((1 << RESULT_RESERVED_LOW) - 1)) == 0,
+        reserved=(word & RESERVED_MASK) >> RESULT_RESERVED_LOW,
     )
+
+
+def word_good(word, revision=REVISION_BASE):
+    decoded = decode_result(word)
+    if revision == REVISION_C:
+        return decoded.parity_ok and decoded.reserved == 0
+    return decoded.parity_ok
 
 
 # row layout
@@ -151,23 +170,23 @@ class BankResponse:
     slot: int = -1
 
 
-def slot_hits(upper, lower, word, key, klass):
+def slot_hits(upper, lower, word, key, klass, revision=REVISION_BASE):
     decoded = decode_result(word)
-    if not (decoded.valid and decoded.parity_ok and decoded.klass == klass):
+    if not (decoded.valid and word_good(word, revision) and decoded.klass == klass):
         return False
     if upper != (key >> 64) & HALF_MASK:
         return False
     return klass == CLASS_SUBNET or lower == key & HALF_MASK
 
 
-def row_lookup(row, key, klass):
+def row_lookup(row, key, klass, revision=REVISION_BASE):
     parity_error = False
     winner = -1
     for slot in range(SLOTS):
         upper, lower, word = row.slot(slot)
-        if not decode_result(word).parity_ok:
+        if not word_good(word, revision):
             parity_error = True
-        if winner < 0 and slot_hits(upper, lower, word, key, klass):
+        if winner < 0 and slot_hits(upper, lower, word, key, klass, revision):
             winner = slot
     if winner < 0:
         return BankResponse(False, 0, parity_error)
@@ -209,7 +228,10 @@ class Update:
 
 
 class Table:
-    def __init__(self):
+    def __init__(self, revision=REVISION_BASE):
+        if revision not in REVISIONS:
+            raise ValueError("unknown revision %r" % (revision,))
+        self.revision = revision
         self.rows = [[RowImage() for _ in range(ROWS)] for _ in range(BANKS)]
 
     def apply(self, update):
@@ -217,7 +239,7 @@ class Table:
         self.rows[update.bank][update.row] = row.with_slot(update.slot, update.key, update.result)
 
     def probe(self, probe, key):
-        return row_lookup(self.rows[probe.bank][probe.row], key, probe.klass)
+        return row_lookup(self.rows[probe.bank][probe.row], key, probe.klass, self.revision)
 
     def lookup(self, key):
         responses = [(probe, self.probe(probe, key)) for probe in probes(key)]
@@ -226,10 +248,6 @@ class Table:
 
 
 # bank schedule
-
-REVISION_BASE = "base"
-REVISION_B = "b"
-REVISIONS = (REVISION_BASE, REVISION_B)
 
 # probe_valid at the bank pins to the address cycle, and the address cycle to resp_valid
 ISSUE_DELAY = 2
@@ -301,15 +319,15 @@ class BankSchedule:
             # compare cycle: the response register loads at the end of it
             if compare_probe:
                 probe = entries[third]
-                response = row_lookup(images.pop(third), probe.key, probe.klass)
+                response = row_lookup(images.pop(third), probe.key, probe.klass, self.revision)
                 events.append(BankEvent(cycle + 1, probe.tag, response))
                 self.releases.append(cycle)
 
-            # write cycle: revision B drops the pass of a probe that read this row a cycle ago
+            # write cycle: revisions B and C drop the pass of a probe that read this row a cycle ago
             if write_cycle:
                 update = entries[third]
                 self.releases.append(cycle)
-                if self.revision == REVISION_B and read_probe and entries[second].row == update.row:
+                if self.revision in REPLAY_REVISIONS and read_probe and entries[second].row == update.row:
                     del issued[cycle - 1]
                     images.pop(second)
                     self.passes[-1] = replace(self.passes[-1], suppressed=True)

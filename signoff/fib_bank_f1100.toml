@@ -1,13 +1,10 @@
 include = "signoff/fib_bank_f1100.limits.toml"
 design = "designs/fib_bank_f1100.json"
 
-# The 1.1 GHz grade's bank is the routed revision B bank as it is (specification, 1.1 GHz
-# grade), signed off at 909 ps. Its database is the base bank's with the changed register
-# cones copied in from the resynthesized patched RTL, so equiv compares it with that netlist.
 [files]
-synth = "build/fib_bank_revb/1_synth.v"
-odb = "build/fib_bank_revb/final.odb"
-gds = "build/fib_bank_revb/final.gds"
+synth = "build/fib_bank_f1100/1_synth.v"
+odb = "build/fib_bank_f1100/final.odb"
+gds = "build/fib_bank_f1100/final.gds"
 
 [[mode]]
 name = "func"

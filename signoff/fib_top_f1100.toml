@@ -24,15 +24,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched on the placed database, after synthesis"
 
-# the revision B bank's views, which the grade reuses, and the grade's dispatch. Each names
-# the report of its grade run: the revision B bank's 1.0 GHz run has the same GDS and RTL, and
-# without the report the top counted each bank with that run's power (47.09 mW, against
-# 48.71 mW at 909 ps; release 2.0 run).
+# the grade's partitions, each with the report of its own sign-off run for its power
 [[macro]]
 name = "fib_bank"
-lef = "build/views_revb/fib_bank.lef"
-gds = "build/views_revb/fib_bank.gds"
-lib = { slow = "build/views_revb/fib_bank_slow.lib", typical = "build/views_revb/fib_bank_typ.lib", fast = "build/views_revb/fib_bank_fast.lib" }
+lef = "build/views_f1100/fib_bank_f1100.lef"
+gds = "build/views_f1100/fib_bank_f1100.gds"
+lib = { slow = "build/views_f1100/fib_bank_f1100_slow.lib", typical = "build/views_f1100/fib_bank_f1100_typ.lib", fast = "build/views_f1100/fib_bank_f1100_fast.lib" }
 report = "build/signoff/fib_bank_f1100/report.json"
 
 [[macro]]

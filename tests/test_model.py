@@ -254,6 +254,92 @@ def test_table_reports_parity_error():
     assert parity_error
 
 
+# revision C word rule
+
+SUBNET_KEY = 0x3ffe0000_00000007_00000000_00000000
+RESERVED_BITS = range(fib.RESULT_RESERVED_LOW, 32)
+
+
+def matching_key(klass):
+    return HOST_KEY if klass == fib.CLASS_HOST else SUBNET_KEY
+
+
+def test_word_rule_by_revision():
+    good = fib.encode_result(0x5a5a5a, fib.CLASS_HOST)
+    for revision in fib.REVISIONS:
+        assert fib.word_good(good, revision)
+        for bit in range(fib.RESULT_RESERVED_LOW):
+            assert not fib.word_good(good ^ (1 << bit), revision)
+    for bit in RESERVED_BITS:
+        assert fib.word_good(good | 1 << bit, fib.REVISION_BASE)
+        assert fib.word_good(good | 1 << bit, fib.REVISION_B)
+        assert not fib.word_good(good | 1 << bit, fib.REVISION_C)
+    assert not fib.word_good(fib.RESERVED_MASK, fib.REVISION_C)
+    assert fib.RESERVED_MASK == 0xf8000000
+
+
+@pytest.mark.parametrize("klass", [fib.CLASS_HOST, fib.CLASS_SUBNET])
+@pytest.mark.parametrize("slot", range(fib.SLOTS))
+@pytest.mark.parametrize("bit", RESERVED_BITS)
+def test_reserved_bit_skips_slot_in_revision_c(bit, slot, klass):
+    key = matching_key(klass)
+    bad = fib.encode_result(0x100 + slot, klass) | 1 << bit
+    slots = [(slot, key, bad)]
+    if slot + 1 < fib.SLOTS:
+        slots.append((slot + 1, key, fib.encode_result(0x200 + slot, klass)))
+    row = row_of(*slots)
+
+    response = fib.row_lookup(row, key, klass, fib.REVISION_C)
+    assert response.parity_error
+    if slot + 1 < fib.SLOTS:
+        assert (response.hit, response.slot, response.next_hop) == (True, slot + 1, 0x200 + slot)
+    else:
+        assert (response.hit, response.next_hop) == (False, 0)
+
+    # the grade and earlier revisions ignore the reserved bits
+    for revision in (fib.REVISION_BASE, fib.REVISION_B):
+        response = fib.row_lookup(row, key, klass, revision)
+        assert (response.hit, response.slot, response.next_hop, response.parity_error) == (True, slot, 0x100 + slot, False)
+
+
+@pytest.mark.parametrize("klass", [fib.CLASS_HOST, fib.CLASS_SUBNET])
+@pytest.mark.parametrize("slot", range(fib.SLOTS))
+def test_clean_word_hits_in_revision_c(slot, klass):
+    key = matching_key(klass)
+    word = fib.encode_result(0xabc000 + slot, klass)
+    assert word & fib.RESERVED_MASK == 0
+    response = fib.row_lookup(row_of((slot, key, word)), key, klass, fib.REVISION_C)
+    assert (response.hit, response.slot, response.next_hop, response.parity_error) == (True, slot, 0xabc000 + slot, False)
+
+
+def test_reserved_bit_flags_any_word_of_the_row():
+    # an empty slot under another key still raises the flag
+    row = row_of((1, OTHER_KEY, 1 << 31), (2, HOST_KEY, fib.encode_result(0x42, fib.CLASS_HOST)))
+    response = fib.row_lookup(row, HOST_KEY, fib.CLASS_HOST, fib.REVISION_C)
+    assert (response.hit, response.slot, response.next_hop, response.parity_error) == (True, 2, 0x42, True)
+    assert not fib.row_lookup(row, HOST_KEY, fib.CLASS_HOST, fib.REVISION_B).parity_error
+
+
+def test_table_reserved_bits_by_revision():
+    # the word of the locked bench's run parity_dup, bits 31:27 set over good parity
+    key = 1 << 100
+    bank, row = fib.candidates(key, fib.CLASS_HOST)[0]
+    word = fib.encode_result(0x00001f, fib.CLASS_HOST) | fib.RESERVED_MASK
+    results = {}
+    for revision in fib.REVISIONS:
+        table = fib.Table(revision)
+        table.apply(fib.Update(bank, row, 2, key, word))
+        results[revision] = table.lookup(key)
+    assert results[fib.REVISION_BASE] == (fib.LookupResult(True, fib.CLASS_HOST, 0x00001f), False)
+    assert results[fib.REVISION_B] == results[fib.REVISION_BASE]
+    assert results[fib.REVISION_C] == (fib.LookupResult(False, 0, 0), True)
+
+
+def test_table_refuses_unknown_revision():
+    with pytest.raises(ValueError):
+        fib.Table(revision="d")
+
+
 # ring node
 
 def test_ring_read_control():
@@ -352,7 +438,7 @@ def responses_by_tag(events):
 
 def test_unknown_revision_is_refused():
     with pytest.raises(ValueError):
-        fib.BankSchedule(revision="c")
+        fib.BankSchedule(revision="d")
 
 
 @pytest.mark.parametrize("revision", fib.REVISIONS)
@@ -384,6 +470,10 @@ def test_gap_probe_on_the_written_row_differs_between_revisions():
     assert revb.replays == 1
     assert [(bank_pass.cycle, bank_pass.suppressed) for bank_pass in revb.passes] == [(12, False), (13, True), (15, False)]
     assert revb.releases == [14, 17]
+
+    revc, revc_events = gap_collision(fib.REVISION_C, ROW)
+    assert revc_events == revb_events
+    assert revc.passes == revb.passes
 
 
 @pytest.mark.parametrize("revision", fib.REVISIONS)
@@ -444,6 +534,7 @@ def test_unfenced_move_misses_in_the_base_and_hits_in_revision_b():
     assert (copy_bank, home_bank) == (lookup[0].bank, lookup[1].bank)
     assert results[fib.REVISION_BASE] == fib.LookupResult(False, 0, 0)
     assert results[fib.REVISION_B] == fib.LookupResult(True, fib.CLASS_HOST, 0x00beef)
+    assert results[fib.REVISION_C] == results[fib.REVISION_B]
 
 
 def queue_order_answers(arrivals, rows, passes, revision):
@@ -463,7 +554,7 @@ def queue_order_answers(arrivals, rows, passes, revision):
         if revision == fib.REVISION_BASE and previous is not None and previous[1] == entry.row:
             if final_pass[index] == final_pass[previous[0]] + 1:
                 row = previous[2]
-        answers[entry.tag] = fib.row_lookup(row, entry.key, entry.klass)
+        answers[entry.tag] = fib.row_lookup(row, entry.key, entry.klass, revision)
     return answers
 
 
@@ -501,7 +592,7 @@ def test_one_response_per_probe_in_queue_order(revision):
         for bank_pass in bank.passes:
             if bank_pass.suppressed:
                 assert isinstance(arrivals[bank_pass.entry][1], fib.BankProbe)
-    if revision == fib.REVISION_B:
+    if revision in fib.REPLAY_REVISIONS:
         assert replays > 20
     else:
         assert replays == 0

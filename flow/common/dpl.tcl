@@ -4,6 +4,7 @@ open_stage dpl
 estimate_parasitics -placement
 repair_design
 level_script place
+source flow/common/spares.tcl
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -106,11 +106,42 @@ proc set_wire_rc_layers {} {
   set_wire_rc -clock -layer M5
 }
 
+# Spare cells are known by their instance prefix alone (flow/common/spares.tcl).
+set spare_prefix spare_
+
+proc is_spare {name} {
+  return [string match "${::spare_prefix}*" $name]
+}
+
+# A spare flop's clock and data are tied, so check_setup lists its pins as unclocked and
+# unconstrained. Those items are dropped, and a heading whose items were all spare pins
+# goes with them; anything else stops the stage, a heading without items too.
 proc check_constraints {} {
   utl::teeStringBegin
   check_setup -verbose
   set text [string trim [utl::teeStringEnd]]
-  if {$text ne ""} {
+  set groups {}
+  foreach line [split $text \n] {
+    set item [string trim $line]
+    if {$item eq ""} {
+      continue
+    }
+    if {[regexp {^(Warning|Error|\[WARNING|\[ERROR)} $item] || ![llength $groups]} {
+      lappend groups [list $item]
+    } else {
+      lset groups end [concat [lindex $groups end] [list $item]]
+    }
+  }
+  set kept {}
+  foreach group $groups {
+    set items [lrange $group 1 end]
+    set others [lmap item $items {expr {[is_spare $item] ? [continue] : $item}}]
+    if {![llength $items] || [llength $others]} {
+      lappend kept [lindex $group 0] {*}$others
+    }
+  }
+  if {[llength $kept]} {
+    puts [join $kept \n]
     error "check_setup found constraint gaps"
   }
 }

@@ -42,10 +42,11 @@ proc clock_domain {inst} {
   error "scan: no clock port found for [$inst getName]"
 }
 
+# every scan flop but the spares, whose clock and inputs are tied
 proc scan_flops {} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare [$inst getName]]} {
       lappend flops $inst
     }
   }

@@ -201,7 +201,7 @@ proc unloaded_buffer {net} {
   }
   set iterm [lindex [$net getITerms] 0]
   set inst [$iterm getInst]
-  if {![$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+  if {![$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]] || [is_spare [$inst getName]]} {
     return ""
   }
   return $inst
@@ -232,7 +232,7 @@ if {[dict size $old_scan_nets]} {
 
 # a tie cell that served only the scan outputs is dead now
 foreach inst [$block getInsts] {
-  if {[string match TIE* [[$inst getMaster] getName]]} {
+  if {[string match TIE* [[$inst getMaster] getName]] && ![is_spare [$inst getName]]} {
     set net [[lindex [$inst getITerms] end] getNet]
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal]} {

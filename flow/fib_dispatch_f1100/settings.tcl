@@ -29,3 +29,7 @@ set setup_repair_margin 100
 # scan input driving nothing (place2586 in the release 2.0 run's dispatch), which flat
 # timing reads as an unannotated driver. The grade's dispatch removes such buffers.
 set remove_unloaded_scan_buffers 1
+
+# spare cells
+# 2% of the grade dispatch's 4,104.9 um2 of routed cells in clusters of 2.858 um2
+set spare_clusters 29

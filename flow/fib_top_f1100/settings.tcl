@@ -1,8 +1,8 @@
 set design_name fib_top
 
-# partition views of the 1.1 GHz grade: the revision B bank's final views, which the grade
-# reuses, and the grade's dispatch, final or (for the trial) from an earlier stage
-set bank_views build/views_revb/fib_bank
+# partition views of the 1.1 GHz grade: the grade's bank and dispatch, final or (for the
+# trial) the dispatch from an earlier stage
+set bank_views build/views_f1100/fib_bank_f1100
 set dispatch_views build/views_f1100/fib_dispatch_f1100
 if {[info exists ::env(F1100_BANK_VIEWS)]} {
   set bank_views $::env(F1100_BANK_VIEWS)
@@ -59,3 +59,9 @@ set place_density 0.45
 
 # repair works on every path within 100 ps at 909 ps
 set setup_repair_margin 100
+
+# spare cells
+# The top's clusters follow its own cells along the channels and port strips. A pitch of
+# 16 um keeps a lattice seed within 16 um of any point, and seeds without a top cell
+# within reach are dropped.
+set spare_pitch 16.0

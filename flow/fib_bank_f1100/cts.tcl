@@ -1,0 +1,2 @@
+# the grade bank keeps the release bank's cts script
+source flow/fib_bank/cts.tcl

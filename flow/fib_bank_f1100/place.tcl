@@ -1,0 +1,2 @@
+# the grade bank keeps the release bank's place script
+source flow/fib_bank/place.tcl
