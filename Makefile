@@ -31,16 +31,18 @@ synth: synth-bank synth-dispatch synth-top
 
 place: place-bank place-dispatch place-top
 
-# Whole sign-off of every level of both revisions of release 1.1 and of the 1.1 GHz grade,
-# then the project's own checks across them. The partitions are built side by side, and
-# their sign-off runs beside the tops' builds. Revision B's bank is the ECO of the routed
-# base bank, and its top is the base top's layout with that bank. The grade reuses the
-# revision B bank.
+# Whole sign-off of every level of release 1.1's two revisions, of the 1.1 GHz grade and of
+# its revision C, then the project's own checks across them. The partitions are built side
+# by side, and their sign-off runs beside the tops' builds. Revision B's bank is the ECO of
+# the routed base bank, and its top is the base top's layout with that bank. Revision C's
+# bank is the metal-only ECO of the grade's bank, and its top is the grade top's layout with it.
 signoff:
 	@status=0; $(MAKE) --no-print-directory -j 3 -k signoff-bank signoff-dispatch signoff-top \
-	  signoff-bank-revb signoff-top-revb signoff-bank-f1100 signoff-dispatch-f1100 signoff-top-f1100 || status=1; \
+	  signoff-bank-revb signoff-top-revb signoff-bank-f1100 signoff-dispatch-f1100 signoff-top-f1100 \
+	  signoff-bank-revc signoff-top-revc || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-f1100 || status=1; exit $$status
+	$(MAKE) --no-print-directory own-checks-f1100 || status=1; \
+	$(MAKE) --no-print-directory own-checks-revc || status=1; exit $$status
 
 -include mk/model.mk
 -include mk/flow.mk
@@ -56,6 +58,7 @@ signoff:
 -include mk/stackir.mk
 -include mk/f1100.mk
 -include mk/f1100_checks.mk
+-include mk/eco_metal.mk
 -include mk/spares.mk
 -include mk/revc.mk
 

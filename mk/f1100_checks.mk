@@ -4,7 +4,8 @@ f1100_checks_saved_goal := $(.DEFAULT_GOAL)
 OWN_CHECKS_F1100 := floorplan-bank-f1100 floorplan-dispatch-f1100 floorplan-top-f1100 \
   slvt-bank-f1100 slvt-dispatch-f1100 slvt-top-f1100 \
   scan-shift-bank-f1100 scan-shift-dispatch-f1100 scan-shift-top-f1100 \
-  reset-sim-f1100 reset-sim-netlist-f1100 scan-in-reach-f1100 flat-timing-f1100 stack-ir-f1100
+  reset-sim-f1100 reset-sim-netlist-f1100 scan-in-reach-f1100 flat-timing-f1100 stack-ir-f1100 \
+  spare-cells-bank-f1100 spare-cells-dispatch-f1100 spare-cells-top-f1100 spare-cells-bad spare-prefix-test
 
 F1100_DISPATCH := build/fib_dispatch_f1100
 F1100_TOP := build/fib_top_f1100

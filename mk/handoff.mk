@@ -15,7 +15,8 @@ F1100_BANK_BUILD ?= build/fib_bank_f1100
 F1100_DISPATCH_BUILD ?= build/fib_dispatch_f1100
 F1100_TOP_BUILD ?= build/fib_top_f1100
 
-.PHONY: handoff handoff-base handoff-revb handoff-f1100 handoff-check-base handoff-check-revb handoff-check-f1100
+.PHONY: handoff handoff-base handoff-revb handoff-f1100 handoff-revc handoff-check-base handoff-check-revb handoff-check-f1100 \
+  handoff-check-revc
 
 # handoff_names(level): the files of one level in a revision's folder, the top with an early
 # view per corner
@@ -212,4 +213,36 @@ handoff_constraints_f1100 := $(foreach level,$(LEVELS),$(level)=$(call f1100_sdc
 
 $(eval $(call handoff_revision,f1100,$(handoff_die_f1100),$(handoff_constraints_f1100),--core-period 909 --view-sdc $(call f1100_sdc,fib_top)))
 
-handoff: handoff-base handoff-revb handoff-f1100
+# Revision C: the bank from the metal-only ECO database and its views, the grade's dispatch,
+# and the grade top's layout with the revision C bank's GDS merged in. Its constraints and
+# views are the grade's.
+REVC_BANK_BUILD ?= build/fib_bank_revc
+REVC_VIEW_DIR ?= build/views_revc
+REVC_TOP_GDS ?= build/fib_top_revc/final.gds
+revc_dir := $(HANDOFF_DIR)/revc
+
+$(eval $(call handoff_copy,$(revc_dir)/fib_bank/fib_bank.gds,$(REVC_BANK_BUILD)/final.gds))
+$(eval $(call handoff_copy,$(revc_dir)/fib_bank/fib_bank.v,$(REVC_BANK_BUILD)/final.v))
+$(eval $(call handoff_copy,$(revc_dir)/fib_bank/fib_bank.lef,$(REVC_VIEW_DIR)/fib_bank_f1100.lef))
+$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_copy,$(revc_dir)/fib_bank/fib_bank_$(corner).lib,$(REVC_VIEW_DIR)/fib_bank_f1100_$(corner).lib)))
+$(eval $(call handoff_extract,$(revc_dir)/fib_bank,fib_bank,$(REVC_BANK_BUILD)/final.odb,$(HANDOFF_WORK)/fib_bank_revc))
+$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(call handoff_sdc,$(revc_dir)/fib_bank,fib_bank,$(REVC_BANK_BUILD)/final.odb,$(HANDOFF_WORK)/fib_bank_revc,$(mode),fib_bank_f1100,$(call f1100_sdc,fib_bank))))
+$(foreach name,$(call handoff_names,fib_dispatch),\
+  $(eval $(call handoff_copy,$(revc_dir)/fib_dispatch/$(name),$(f1100_dir)/fib_dispatch/$(name))))
+$(foreach name,$(filter-out fib_top.gds %.lib,$(call handoff_names,fib_top)),\
+  $(eval $(call handoff_copy,$(revc_dir)/fib_top/$(name),$(f1100_dir)/fib_top/$(name))))
+$(eval $(call handoff_copy,$(revc_dir)/fib_top/fib_top.gds,$(REVC_TOP_GDS)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,revc,$(corner),$(call f1100_sdc,fib_top))))
+
+handoff_entries_revc := \
+  $(call handoff_entries,fib_bank,$(REVC_BANK_BUILD)/final.odb,$(HANDOFF_WORK)/fib_bank_revc/die.txt,$(REVC_BANK_BUILD)/final.gds,$(REVC_BANK_BUILD)/final.v,,,$(REVC_VIEW_DIR)/fib_bank_f1100) \
+  $(call handoff_entries,fib_dispatch,$(F1100_DISPATCH_BUILD)/final.odb,$(HANDOFF_WORK)/fib_dispatch_f1100/die.txt,$(F1100_DISPATCH_BUILD)/final.gds,$(F1100_DISPATCH_BUILD)/final.v,,,$(F1100_VIEW_DIR)/fib_dispatch_f1100) \
+  $(call handoff_entries,fib_top,$(F1100_TOP_BUILD)/final.odb,$(HANDOFF_WORK)/fib_top_f1100/die.txt,$(REVC_TOP_GDS),$(F1100_TOP_BUILD)/final.v,,$(HANDOFF_DIR)/revc,$(HANDOFF_WORK)/fib_top_f1100/fib_top)
+
+handoff_die_revc := $(HANDOFF_WORK)/fib_bank_revc/die.txt $(HANDOFF_WORK)/fib_dispatch_f1100/die.txt $(HANDOFF_WORK)/fib_top_f1100/die.txt
+
+$(eval $(call handoff_revision,revc,$(handoff_die_revc),$(handoff_constraints_f1100),--core-period 909 --view-sdc $(call f1100_sdc,fib_top)))
+
+handoff: handoff-base handoff-revb handoff-f1100 handoff-revc

@@ -52,4 +52,100 @@ $(REVC_BANK)/1_synth.v: $(REVC_RTL) flow/fib_bank_f1100/config.mk flow/fib_bank_
 
 synth-bank-revc: $(REVC_BANK)/1_synth.v
 
+# Revision C of the bank: the edit found on the routed grade bank and mapped onto its spares
+# (scripts/revc_edit.py), then the metal-only ECO stage with the held layers (mk/eco_metal.mk).
+REVC_KIT_LIBS := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_TT_*)
+
+$(REVC_BANK)/eco_edit.tcl: $(F1100_BANK)/final.v $(F1100_BANK)/final.def scripts/revc_edit.py scripts/netlist_sim.py scripts/spares.py
+	@echo "fib_bank_revc: edit"
+	@mkdir -p $(REVC_BANK)/logs
+	@$(PYTHON) scripts/revc_edit.py --netlist $(F1100_BANK)/final.v --def $(F1100_BANK)/final.def \
+	  --liberty $(REVC_KIT_LIBS) --out $@ > $(REVC_BANK)/logs/edit.log 2>&1 || { tail -n 30 $(REVC_BANK)/logs/edit.log; rm -f $@; exit 1; }
+	@cat $(REVC_BANK)/logs/edit.log
+
+$(eval $(call eco_metal_rules,$(REVC_BANK),fib_bank_f1100,$(F1100_BANK),$(REVC_BANK)/eco_edit.tcl))
+
+# Revision C's views for its top, from the ECO bank's database, one corner a session. The
+# views take the grade bank's level name, whose settings and constraints they read.
+REVC_VIEW_DIR ?= build/views_revc
+REVC_VIEWS := $(REVC_VIEW_DIR)/fib_bank_f1100
+
+$(REVC_VIEWS).lef $(REVC_VIEWS)_slow.lib $(REVC_VIEWS)_slow.latency &: $(REVC_BANK)/final.odb flow/common/views.tcl
+	@mkdir -p $(REVC_VIEW_DIR)
+	@LEVEL=fib_bank_f1100 BUILD_DIR=$(REVC_BANK) CORNER=slow VIEW_DIR=$(REVC_VIEW_DIR) $(OPENROAD) -exit -no_init \
+	  flow/common/views.tcl > $(REVC_BANK)/logs/views_slow.log 2>&1 || { tail -n 30 $(REVC_BANK)/logs/views_slow.log; exit 1; }
+
+$(REVC_VIEWS)_%.lib $(REVC_VIEWS)_%.latency: $(REVC_BANK)/final.odb flow/common/views.tcl
+	@mkdir -p $(REVC_VIEW_DIR)
+	@LEVEL=fib_bank_f1100 BUILD_DIR=$(REVC_BANK) CORNER=$* VIEW_DIR=$(REVC_VIEW_DIR) $(OPENROAD) -exit -no_init \
+	  flow/common/views.tcl > $(REVC_BANK)/logs/views_$*.log 2>&1 || { tail -n 30 $(REVC_BANK)/logs/views_$*.log; exit 1; }
+
+$(foreach suffix,gds v spef sdc,$(eval $(REVC_VIEWS).$(suffix): $(REVC_BANK)/final.$(suffix) ; \
+  @mkdir -p $(REVC_VIEW_DIR) && cp $$< $$@))
+
+REVC_BANK_FILES := $(foreach suffix,lef gds v spef sdc,$(REVC_VIEWS).$(suffix)) \
+  $(foreach corner,slow fast typ,$(REVC_VIEWS)_$(corner).lib $(REVC_VIEWS)_$(corner).latency)
+
+# Revision C of the top is the grade top's layout with the revision C bank, streamed from
+# the grade top's DEF with that bank's abstract and GDS.
+build/fib_top_revc/final.gds: build/fib_top_f1100/final.odb $(REVC_VIEWS).lef $(REVC_BANK)/final.gds \
+    $(F1100_VIEW_DIR)/fib_dispatch_f1100.lef build/fib_dispatch_f1100/final.gds flow/common/stream.py flow/fib_top/place_blocks.py
+	@echo "fib_top_revc: gds"
+	@mkdir -p build/fib_top_revc/logs
+	@$(PYTHON_EXE) flow/common/stream.py --def build/fib_top_f1100/final.def --top fib_top \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(CELL_LEFS) $(SRAM_LEF) $(REVC_VIEWS).lef \
+	  $(F1100_VIEW_DIR)/fib_dispatch_f1100.lef --gds $(CELL_GDS) $(REVC_BANK)/final.gds build/fib_dispatch_f1100/final.gds \
+	  --black-box 'fakeram_256x128' --out $@ > build/fib_top_revc/logs/gds.log 2>&1 \
+	  || { tail -n 30 build/fib_top_revc/logs/gds.log; exit 1; }
+	@$(PYTHON_EXE) flow/fib_top/place_blocks.py --def build/fib_top_f1100/final.def --gds $@ --top fib_top \
+	  --blocks fib_bank fib_dispatch >> build/fib_top_revc/logs/gds.log 2>&1 \
+	  || { tail -n 30 build/fib_top_revc/logs/gds.log; rm -f $@; exit 1; }
+
+.PHONY: route-bank-revc views-revc route-top-revc signoff-bank-revc signoff-top-revc
+
+route-bank-revc: $(REVC_BANK)/final.gds
+views-revc: $(REVC_BANK_FILES)
+route-top-revc: build/fib_top_revc/final.gds
+
+signoff-bank-revc: $(REVC_BANK)/final.gds $(REVC_RTL)
+	$(SIGNOFF) run signoff/fib_bank_revc.toml -j $(PARTITION_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fib_bank_revc
+
+signoff-top-revc: build/fib_top_revc/final.gds build/fib_top_f1100/final.odb $(REVC_BANK_FILES) $(F1100_DISPATCH_FILES) $(REVC_RTL)
+	$(SIGNOFF) run signoff/fib_top_revc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fib_top_revc
+
+# the mask change list: a layer-by-layer XOR of the grade top's and revision C top's merged GDS
+revc-masks: build/fib_top_f1100/final.gds build/fib_top_revc/final.gds scripts/mask_changes.py
+	@mkdir -p build/revc_masks
+	$(PYTHON_EXE) scripts/mask_changes.py --before build/fib_top_f1100/final.gds --after build/fib_top_revc/final.gds \
+	  --top fib_top --def build/fib_top_f1100/final.def --blocks fib_bank --out build/revc_masks/mask_changes.txt
+
+# revision C's own checks: flat timing on the sign-off layouts, scan shift of the bank's
+# chains on the ECO netlist, and the stack's IR drop with the revision C bank
+OWN_CHECKS_REVC := flat-timing-revc scan-shift-bank-revc stack-ir-revc revc-masks
+
+.PHONY: own-checks-revc flat-timing-revc scan-shift-bank-revc stack-ir-revc revc-masks
+
+flat-timing-revc:
+	$(PYTHON) scripts/flat_timing.py --top fib_top=$(FLAT_DIR)/fib_top_revc \
+	  --partition fib_bank=$(FLAT_DIR)/fib_bank_revc --partition fib_dispatch=$(FLAT_DIR)/fib_dispatch_f1100 \
+	  --sdc flow/fib_top_f1100/fib_top_f1100.sdc --out build/flat_revc
+
+scan-shift-bank-revc: $(REVC_BANK)/final.v
+	$(PYTHON) scripts/scan_shift.py fib_bank --netlist $(REVC_BANK)/final.v --chains $(F1100_BANK)/final_scan_chains \
+	  --out $(REVC_BANK)/scan --cells $(F1100_CELLS) --jobs $(SIM_JOBS)
+
+STACK_IR_REVC_OUT ?= build/stack_ir_revc
+stack-ir-revc:
+	$(PYTHON) scripts/stack_ir.py --top-odb $(F1100_TOP)/final.odb --partition fib_bank=$(REVC_BANK)/final.odb \
+	  --partition fib_dispatch=$(F1100_DISPATCH)/final.odb --power top=build/signoff/fib_top_revc/power/instances.tsv \
+	  --power fib_bank=build/signoff/fib_bank_revc/power/instances.tsv \
+	  --power fib_dispatch=build/signoff/fib_dispatch_f1100/power/instances.tsv \
+	  $(STACK_IR_F1100_KIT) $(STACK_IR_FLAGS) --out $(STACK_IR_REVC_OUT)
+
+own-checks-revc:
+	@failed=""; for check in $(OWN_CHECKS_REVC); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks of revision C failed:$$failed"; exit 1; fi; echo "own checks of revision C passed"
+
 .DEFAULT_GOAL := $(revc_saved_goal)

@@ -4,6 +4,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from spares import is_spare  # noqa: E402
+
 try:
     import odb
 except ImportError:
@@ -140,6 +143,8 @@ def check_utilization(block, settings, level):
     core_area = um(block, core.dx()) * um(block, core.dy())
     macro_area = 0.0
     cell_area = 0.0
+    spare_area = 0.0
+    spares = 0
     tree = False
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -153,24 +158,30 @@ def check_utilization(block, settings, level):
             continue
         if master.getName().startswith(("FILLER", "DECAP")):
             continue
+        if is_spare(inst.getName()):
+            spare_area += width * height
+            spares += 1
+            continue
         tree = tree or inst.getName().startswith(("clkbuf", "clkload"))
         cell_area += width * height
     utilization = cell_area / (core_area - macro_area)
     figures = f"{cell_area:.1f} um2 of cells over {core_area - macro_area:.1f} um2 = {100 * utilization:.1f}%"
+    # spares are measured apart from the target
+    apart = f", {spares} spare cells of {spare_area:.1f} um2 apart" if spares else ""
     if target is None:
-        return f"{figures}; the level has no target"
+        return f"{figures}{apart}; the level has no target"
     if tree:
         if abs(utilization - target) > TOLERANCE:
-            raise Failed(f"{figures}, target {100 * target:.1f}% +-{100 * TOLERANCE:.0f}")
-        return f"{figures}, target {100 * target:.1f}% +-{100 * TOLERANCE:.0f}"
+            raise Failed(f"{figures}{apart}, target {100 * target:.1f}% +-{100 * TOLERANCE:.0f}")
+        return f"{figures}{apart}, target {100 * target:.1f}% +-{100 * TOLERANCE:.0f}"
     # Before the clock tree the core holds the synthesized cells, their scan swap and the
     # taps, but not yet the tree, the hold buffers or repair: between the sizing basis and
     # the target.
     growth = float(setting(settings, "growth", level))
     low, high = target / growth - TOLERANCE, target + TOLERANCE
     if not low <= utilization <= high:
-        raise Failed(f"{figures} before the clock tree, planned {100 * low:.1f}% to {100 * high:.1f}%")
-    return f"{figures} before the clock tree, planned {100 * low:.1f}% to {100 * high:.1f}%"
+        raise Failed(f"{figures}{apart} before the clock tree, planned {100 * low:.1f}% to {100 * high:.1f}%")
+    return f"{figures}{apart} before the clock tree, planned {100 * low:.1f}% to {100 * high:.1f}%"
 
 
 def covered(block, box, rects):
@@ -420,13 +431,16 @@ def check_scan(block, settings, level):
     plain = [inst for inst in flops if not inst.getMaster().getName().startswith(("SDF", "ICG", "DLL"))]
     if plain:
         raise Failed(f"{len(plain)} flops without scan, first {plain[0].getName()} ({plain[0].getMaster().getName()})")
-    scan = [inst for inst in flops if inst.getMaster().getName().startswith("SDF")]
+    # a spare flop's scan input is tied, which would read as stitched
+    scan = [inst for inst in flops if inst.getMaster().getName().startswith("SDF") and not is_spare(inst.getName())]
+    spares = len([inst for inst in flops if is_spare(inst.getName())])
+    apart = f", {spares} spare flops apart" if spares else ""
 
     # Until the chains are stitched each scan flop shifts from its own output, possibly
     # through repair buffers.
     stitched = [inst for inst in scan if source_of(inst.findITerm("SI").getNet()) not in (inst, None)]
     if not stitched:
-        return f"{count} chains declared, {len(scan)} scan flops, chains not stitched yet"
+        return f"{count} chains declared, {len(scan)} scan flops{apart}, chains not stitched yet"
 
     by_si = {}
     for inst in scan:
@@ -457,7 +471,7 @@ def check_scan(block, settings, level):
             faults.append(f"chain {chain} mixes clocks {' '.join(sorted(str(d) for d in domains))}")
     if faults:
         raise Failed("; ".join(faults))
-    return f"{count} chains, {len(stitched)} of {len(scan)} scan flops stitched, one clock per chain"
+    return f"{count} chains, {len(stitched)} of {len(scan)} scan flops stitched{apart}, one clock per chain"
 
 
 def wire_layers(net):

@@ -8,6 +8,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from spares import SPARE_PREFIX  # noqa: E402
+
 CORNERS = ("SS", "TT", "FF")
 SCRIPT = Path(__file__).with_name("flat_timing.tcl")
 
@@ -30,6 +33,7 @@ def run_corner(corner, args, levels, sdc, out):
         FLAT_SKEW_MAX_PS=str(args.skew_max_ps),
         FLAT_UNANNOTATED_MAX=str(args.unannotated_max),
         FLAT_REFERENCE_MAX_PS=str(args.reference_max_ps),
+        FLAT_SPARE_PREFIX=SPARE_PREFIX,
     )
     log = out / f"{corner}.log"
     command = [args.sta, "-no_splash", "-no_init", "-threads", str(args.threads), "-exit", str(SCRIPT)]

@@ -5,6 +5,7 @@ set insertion_max_ps $::env(FLAT_INSERTION_MAX_PS)
 set skew_max_ps $::env(FLAT_SKEW_MAX_PS)
 set unannotated_max $::env(FLAT_UNANNOTATED_MAX)
 set reference_max_ps $::env(FLAT_REFERENCE_MAX_PS)
+set spare_prefix $::env(FLAT_SPARE_PREFIX)
 set sram_cell fakeram_256x128
 set faults {}
 
@@ -218,11 +219,29 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   stop "cannot read report_parasitic_annotation"
 }
-set unannotated [expr {$unannotated + $partial}]
-set unannotated_names [lrange [lmap line [split $annotation \n] {
-  if {[string trim $line] eq "" || [string match Found* $line]} continue
-  string trim $line
-}] 0 19]
+# A spare's open output is listed as an unannotated driver, and is left out. A spare pin
+# on a net still counts.
+set spare_drivers 0
+set unannotated_names {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  if {[string match "${spare_prefix}*" [lindex [split $name /] end-1]]} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [$pin net] eq "NULL"} {
+      incr spare_drivers
+      continue
+    }
+  }
+  lappend unannotated_names $name
+}
+set unannotated [expr {$unannotated + $partial - $spare_drivers}]
+set unannotated_names [lrange $unannotated_names 0 19]
+if {$spare_drivers} {
+  puts "flat: $corner $spare_drivers open spare outputs left out of the unannotated drivers"
+}
 if {$unannotated > $unannotated_max} {
   fault "unannotated $unannotated drivers, above $unannotated_max"
 }
@@ -300,11 +319,20 @@ dict for {clock pins} [::clock_arrival::latencies [list $sram_cell]] {
     dict set clocked $name 1
   }
 }
+# a spare flop's clock is tied
 set unclocked {}
+set spare_pins 0
 dict for {name pin} $register_pins {
   if {![dict exists $clocked $name] && [[[$pin instance] liberty_cell] name] ne $sram_cell} {
-    lappend unclocked $name
+    if {[string match "${spare_prefix}*" [get_name [$pin instance]]]} {
+      incr spare_pins
+    } else {
+      lappend unclocked $name
+    }
   }
+}
+if {$spare_pins} {
+  puts "flat: $corner $spare_pins spare register clock pins get no clock, left out"
 }
 if {[llength $unclocked]} {
   fault "[llength $unclocked] register clock pins get no clock, first [lrange $unclocked 0 4]"

@@ -10,6 +10,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_shift import ROOT, SRAM_MODEL, KIT_MODELS, Failed, build_cells  # noqa: E402
+from spares import is_spare  # noqa: E402
 
 BENCH = "tb/reset/fib_reset_tb.sv"
 ORDERS = ["core_first", "ring_first"]
@@ -48,6 +49,46 @@ def rtl_sources(design, out, drop_reset):
     return sources, description
 
 
+REGISTER = re.compile(r"(DFF|SDF|ASYNC_DFF|DHL|DLL)")
+REGISTER_INPUTS = {"CLK", "D", "SI", "SE", "RESETN", "SETN"}
+
+
+def tied_clocks(path):
+    """Registers of a netlist whose clock pin sits on a tie cell or a constant. A spare flop
+    is built so and stays unknown, which is harmless only while its outputs are open."""
+    text = open(os.path.join(ROOT, path)).read()
+    ports = {name.strip() for names in re.findall(r"^\s*(?:input|output)\s+(?:\[\d+:\d+\])?\s*([^;]+);", text, re.M)
+             for name in names.split(",")}
+    cells = {}
+    pins_on = {}
+    for cell, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        if cell in ("module", "input", "output", "wire"):
+            continue
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+        cells[name] = (cell, pins)
+        for pin, net in pins.items():
+            pins_on.setdefault(net, []).append((name, cell, pin))
+    ties = {net for net, pins in pins_on.items()
+            if any((cell.startswith("TIEHI") and pin == "H") or (cell.startswith("TIELO") and pin == "L")
+                   for _, cell, pin in pins)}
+    spares = 0
+    faults = []
+    for name, (cell, pins) in cells.items():
+        clock = pins.get("CLK")
+        if not REGISTER.match(cell) or clock is None or not (clock in ties or "'b" in clock):
+            continue
+        if not is_spare(name):
+            faults.append(f"{path}: {name.strip()} ({cell}) has a tied clock and is not a spare")
+            continue
+        spares += 1
+        for pin, net in pins.items():
+            if pin in REGISTER_INPUTS or not net:
+                continue
+            if net in ports or len(pins_on[net]) > 1:
+                faults.append(f"{path}: spare {name.strip()} drives net {net} from {pin}")
+    return spares, faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset simulation of fib_top in Icarus.")
     parser.add_argument("--view", choices=["rtl", "partitions", "netlist"], default="rtl",
@@ -83,6 +124,17 @@ def main():
         elif view == "partitions":
             sources = [path for path in sources if os.path.basename(path) not in ("fib_bank.sv", "fib_dispatch.sv")]
         if netlists:
+            faults = []
+            for path in netlists:
+                spares, found = tied_clocks(path)
+                faults += found
+                if spares:
+                    print(f"reset_sim: {view}: {path}: {spares} spare flops with tied clocks and open outputs, "
+                          f"left unknown")
+            for fault in faults[:10]:
+                print(f"reset_sim: {view}: {fault}")
+            if faults:
+                raise Failed(f"{len(faults)} registers with a tied clock outside the spares, or spares that drive a load")
             cells, _ = build_cells(os.path.join(ROOT, args.cells), "icarus")
             sources = sources + netlists + cells
         else:

@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
-"""Check that every scan_in bit of the top reaches only buffers and one scan flop SI pin."""
+"""Check that every scan_in bit of the top reaches only buffers and one scan flop SI pin,
+and that no scan flop but a spare has its SI tied."""
 
 import argparse
 import re
 import sys
 from dataclasses import dataclass, field
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from spares import is_spare  # noqa: E402
 
 TOKEN = re.compile(
     r"""
@@ -411,9 +415,36 @@ class Tracer:
             self.follow(module, prefix, output[0], (name, "Y"), reach, visited)
             return
         if cell.startswith("SDFH") and pin == "SI":
+            if is_spare(name):
+                reach.faults.append(f"SI of {where}, a spare")
+                return
             reach.scan_pins.append(f"SI of {where}")
             return
         reach.faults.append(f"{pin} of {where} ({cell})")
+
+
+def tied_scan_inputs(module):
+    """Scan flops whose SI is open, a constant or a tie cell's output, so that no scan_in
+    bit reaches them: the spares, and the names of any others."""
+    ties = set()
+    for instance in module.instances.values():
+        pin = {"TIEHI": "H", "TIELO": "L"}.get(instance.cell[:5])
+        for bit in instance.pins.get(pin, []):
+            if bit is not None:
+                ties.add(module.find(bit))
+    spares = 0
+    others = []
+    for name, instance in module.instances.items():
+        if not instance.cell.startswith("SDFH"):
+            continue
+        bits = instance.pins.get("SI") or [None]
+        if bits[0] is not None and module.find(bits[0]) not in ties:
+            continue
+        if is_spare(name):
+            spares += 1
+        else:
+            others.append(name)
+    return spares, others
 
 
 def split_binding(text):
@@ -470,7 +501,17 @@ def check(args):
         passed, line = describe(bit, tracer.trace(bit))
         print(line)
         failures += not passed
-    return failures, len(port.bits)
+
+    # spare flops keep their scan input tied, and no other scan flop may
+    unchained = 0
+    for module in [top, *partitions.values()]:
+        spares, others = tied_scan_inputs(module)
+        if spares:
+            print(f"{module.name}: {spares} spare flops with tied scan inputs left out")
+        for name in others:
+            print(f"{module.name}: FAIL, scan flop {name} has a tied or open SI and is not a spare")
+        unchained += len(others)
+    return failures, len(port.bits), unchained
 
 
 def main():
@@ -481,12 +522,14 @@ def main():
     args = parser.parse_args()
 
     try:
-        failures, total = check(args)
+        failures, total, unchained = check(args)
     except NetlistError as error:
         print(f"scan-in-reach: FAIL, {error}")
         return 1
-    if failures:
-        print(f"scan-in-reach: FAIL, {failures} of {total} bits")
+    if failures or unchained:
+        faults = [f"{failures} of {total} bits"] if failures else []
+        faults += [f"{unchained} scan flops with a tied SI outside the spares"] if unchained else []
+        print(f"scan-in-reach: FAIL, {'; '.join(faults)}")
         return 1
     print(f"scan-in-reach: PASS, {total} bits")
     return 0

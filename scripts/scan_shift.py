@@ -8,6 +8,9 @@ import subprocess
 import sys
 import time
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from spares import is_spare  # noqa: E402
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 KIT_MODELS = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "verilog", "stdcell")
 KIT_FILES = [
@@ -75,7 +78,8 @@ def read_chains(prefix):
 
 
 def read_netlist(path):
-    """Module name, ports, scan flop instances and cell masters of a flat netlist."""
+    """Module name, ports, scan flop instances and cell masters of a flat netlist. Spare
+    flops are kept apart, since their clock and scan input are tied."""
     text = open(path).read()
     modules = re.findall(r"^\s*module\s+(\w+)", text, re.M)
     if len(modules) != 1:
@@ -86,13 +90,15 @@ def read_netlist(path):
             ports.append((direction, width, name.strip()))
     masters = set()
     scan_flops = set()
+    spare_flops = set()
     for master, instance in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", text, re.M):
         if master in ("module", "input", "output", "wire"):
             continue
         masters.add(master)
         if master.startswith("SDFH"):
-            scan_flops.add(instance.lstrip("\\"))
-    return {"module": modules[0], "ports": ports, "scan_flops": scan_flops, "masters": masters, "text": text}
+            (spare_flops if is_spare(instance) else scan_flops).add(instance.lstrip("\\"))
+    return {"module": modules[0], "ports": ports, "scan_flops": scan_flops, "spare_flops": spare_flops,
+            "masters": masters, "text": text}
 
 
 def build_cells(directory, simulator):
@@ -185,6 +191,12 @@ def break_netlist(netlist, chains, mode, path):
     return description
 
 
+def first_names(unchained, unknown):
+    names = [f"{name} on no chain" for name in sorted(unchained)[:3]]
+    names += [f"{name} not in the netlist" for name in sorted(unknown)[:3]]
+    return f" ({', '.join(names)})" if names else ""
+
+
 def plan_level(level, netlist_path, chain_prefix, partitions):
     """Chains to check at one level, each with its full instance paths."""
     netlist = read_netlist(netlist_path)
@@ -197,7 +209,8 @@ def plan_level(level, netlist_path, chain_prefix, partitions):
     listed = {name for chain in own.values() for name, _ in chain["flops"]}
     if listed != netlist["scan_flops"]:
         faults.append(f"{level}: {len(netlist['scan_flops'] - listed)} scan flops of the netlist are on no chain, "
-                      f"{len(listed - netlist['scan_flops'])} chain flops are not in it")
+                      f"{len(listed - netlist['scan_flops'])} chain flops are not in it"
+                      + first_names(netlist["scan_flops"] - listed, listed - netlist["scan_flops"]))
     if level == "fib_top":
         for partition, (path, prefix) in partitions.items():
             part_netlist = read_netlist(path)
@@ -205,7 +218,8 @@ def plan_level(level, netlist_path, chain_prefix, partitions):
             netlists.append(part_netlist)
             listed = {name for chain in part_chains.values() for name, _ in chain["flops"]}
             if listed != part_netlist["scan_flops"]:
-                faults.append(f"{partition}: netlist scan flops and chain report differ")
+                faults.append(f"{partition}: netlist scan flops and chain report differ"
+                              + first_names(part_netlist["scan_flops"] - listed, listed - part_netlist["scan_flops"]))
             for index, (instance, name, chain) in TOP_PARTITION_CHAINS.items():
                 if name == partition:
                     source = part_chains[chain]
@@ -315,6 +329,9 @@ def check_level(args):
         raise Failed("missing " + ", ".join(absent))
 
     netlist, netlists, plans = plan_level(level, netlist_path, chain_prefix, partitions)
+    spares = sum(len(item["spare_flops"]) for item in netlists)
+    if spares:
+        print(f"scan_shift: {level}: {spares} spare flops left out")
     sources = [netlist_path] + ([path for path, _ in partitions.values()] if level == "fib_top" else [])
 
     description = None

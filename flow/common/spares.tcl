@@ -8,8 +8,9 @@ if {![info exists spare_clusters] && ![info exists spare_pitch]} {
 set spare_gates {INVx1 INVx2 BUFx2 BUFx4 NAND2x1 NOR2x1 AND2x2 OR2x2 NOR3x1 NOR4xp75 NOR5xp2
   OR3x1 OR4x1 OR5x1 AOI22x1 OAI22x1 XOR2x1 XNOR2x1}
 set spare_flops {SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L}
-# seeds aim at 16 um, which leaves 4 um for the cluster's own extent and legalization
-set spare_seed_reach 16.0
+# Seeds aim at 14.5 um. Cells that repair adds after this stage took the routed bank's
+# farthest cell from 18.5 um here to 20.3 um with seeds at 16 um.
+set spare_seed_reach 14.5
 if {![info exists spare_anchors]} {
   set spare_anchors {}
 }
