@@ -61,6 +61,7 @@ signoff:
 -include mk/eco_metal.mk
 -include mk/spares.mk
 -include mk/revc.mk
+-include mk/bench_revc.mk
 
 clean:
 	rm -rf build/*

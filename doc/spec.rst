@@ -1124,7 +1124,9 @@ Spares come in clusters of 22 cells. The gates take the RVT flavour, which the g
 
 A cluster covers 2.858 um2. Every spare is named spare_K_CELL, where K is the cluster's number, and this prefix is the only way in which the flow and the project's checks recognise spares. Each input is tied to the cluster's own tie cells, about half to each, and each output is left open. Gates and tie cells are dont_touch. The flops are not, because the clock tree builder stops on a dont_touch flop, and since their clock is tied they join no clock tree and no scan chain.
 
-Clusters are created in the detailed placement stage, after global placement and the first electrical repair, and are legalized with the other cells. Their seeds lie on a regular lattice over the core. A seed over an SRAM or its halo moves to the nearest row area outside it, and a seed within half a pitch of another is dropped. Each bank also gets one cluster at the centre of its hit term (the response registers' fan-in) and one at the centre of each key channel's half compares (the match registers' fan-in), since a late change to the lookup lands there.
+Clusters are created in the detailed placement stage, after global placement and the first electrical repair, and are legalized with the other cells. Their seeds lie on a regular lattice over the core. A seed over an SRAM or its halo moves to the nearest row area outside it, a seed within half a pitch of another is dropped, and a seed with no cell within reach is dropped too. Where a cell is still out of reach of every seed, one more seed goes where it reaches that cell and the most others still out of reach. Each bank also gets one cluster at the centre of its hit term (the response registers' fan-in) and one at the centre of each key channel's half compares (the match registers' fan-in), since a late change to the lookup lands there.
+
+Every placed standard cell must lie within 20 um of a complete cluster, measured Manhattan from the cell's centre to the farthest cell of the cluster. Seeds aim at 14.5 um, because the cells that clock tree synthesis and repair add after the stage stand farther out: with seeds at 16 um the routed bank's farthest cell was 20.3 um from its cluster, against 18.5 um at detailed placement. In the partitions the lattice pitch is the one that gives the fewest clusters at no less than 2% of the routed cell area. The bank's odd shape, with rows in two narrow channels and a strip over the SRAMs, makes the reach and not the share set the count there.
 
 .. list-table:: Cluster counts
    :header-rows: 1
@@ -1134,20 +1136,20 @@ Clusters are created in the detailed placement stage, after global placement and
      - clusters
      - derivation
    * - bank
-     - 22
-     - 2% of the revision B bank's 3,142.1 um2 of routed cells is 62.8 um2, and 22 clusters cover 62.9 um2; three of them are the anchored ones
+     - 31 (88.6 um2)
+     - the reach needs 31 at a pitch of 28 um, 2.9% of the bank's cells; 2% (22 clusters) does not reach the channels and the strip over the SRAMs
    * - dispatch
-     - 29
-     - 2% of the grade dispatch's 4,104.9 um2 is 82.1 um2, and 29 clusters cover 82.9 um2
+     - 32 (91.4 um2)
+     - the reach needs 32 at a pitch of 28 um, 2.2% of the dispatch's cells, above the 2% floor of 29
    * - top
      - as the reach needs
      - the top's lattice seeds are kept only where a top cell lies within reach, which puts them along the channels and port strips
 
-Every placed standard cell lies within 20 um (Manhattan, from its centre to the farthest cell of the cluster) of a complete cluster, and the lattice pitch is chosen to meet this with margin for legalization. The own check spare-cells reports each level's counts by cell, spare area and share, that largest distance, and that every spare input is on a tie net and no spare output drives a load.
+The own check spare-cells reports each level's counts by cell, spare area and share, the farthest cell's distance, and that every spare input is on a tie net and no spare output drives a load.
 
 Spares are counted apart in every cell and area figure. The utilization targets of 53% in the bank and 52% in the dispatch are measured without spares, and the floorplan check prints the spare area beside them.
 
-Every step that lists registers or clock pins leaves spare flops out by their prefix: the flow's constraint check (only spare pins are taken out of check_setup's unclocked and unconstrained lists), the stitch stage's scan flop list and chain check, the removal of unloaded buffers, flat timing's check of register clock pins, scan shift, reset simulation and scan-in reach. A design without spares gives the same results as before.
+Every step that lists registers or clock pins leaves spare flops out by their prefix: the flow's constraint check (only spare pins are taken out of check_setup's unclocked and unconstrained lists), the stitch stage's scan flop list and chain check, the removal of unloaded buffers, flat timing's check of register clock pins, scan shift, reset simulation and scan-in reach. Flat timing also leaves open spare outputs out of its count of unannotated drivers. A design without spares gives the same results as before.
 
 Revision C
 ~~~~~~~~~~

@@ -17,8 +17,9 @@ F1100_CELLS := build/sim/cells_f1100
   reset-sim-f1100 reset-sim-netlist-f1100 scan-in-reach-f1100 flat-timing-f1100 stack-ir-f1100
 
 # floorplan and scan targets, each level held to its own flow settings
+# the grade bank takes the release bank's floorplan settings, which its own settings source
 floorplan-bank-f1100: $(F1100_BANK)/final.odb
-	$(PYTHON) scripts/check_floorplan.py fib_bank $< --settings flow/fib_bank_f1100/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py fib_bank $< --settings flow/fib_bank/settings.tcl
 
 floorplan-dispatch-f1100: $(F1100_DISPATCH)/final.odb
 	$(PYTHON) scripts/check_floorplan.py fib_dispatch $< --settings flow/fib_dispatch_f1100/settings.tcl

@@ -63,7 +63,11 @@ $(REVC_BANK)/eco_edit.tcl: $(F1100_BANK)/final.v $(F1100_BANK)/final.def scripts
 	  --liberty $(REVC_KIT_LIBS) --out $@ > $(REVC_BANK)/logs/edit.log 2>&1 || { tail -n 30 $(REVC_BANK)/logs/edit.log; rm -f $@; exit 1; }
 	@cat $(REVC_BANK)/logs/edit.log
 
-$(eval $(call eco_metal_rules,$(REVC_BANK),fib_bank_f1100,$(F1100_BANK),$(REVC_BANK)/eco_edit.tcl))
+# With every other wire held, the router left shorts at the spares' pins. Nets within 1 um of
+# a spare taken and without M4 wiring are therefore routed again whole, and all new wiring
+# stays on M2 and M3, because the scratch router does not see the end-of-line rules of M4
+# against the held wires (new markers on M4 in the full check of the attempt with M4).
+$(eval $(call eco_metal_rules,$(REVC_BANK),fib_bank_f1100,$(F1100_BANK),$(REVC_BANK)/eco_edit.tcl,1.0,M2-M3))
 
 # Revision C's views for its top, from the ECO bank's database, one corner a session. The
 # views take the grade bank's level name, whose settings and constraints they read.
@@ -117,7 +121,8 @@ signoff-top-revc: build/fib_top_revc/final.gds build/fib_top_f1100/final.odb $(R
 revc-masks: build/fib_top_f1100/final.gds build/fib_top_revc/final.gds scripts/mask_changes.py
 	@mkdir -p build/revc_masks
 	$(PYTHON_EXE) scripts/mask_changes.py --before build/fib_top_f1100/final.gds --after build/fib_top_revc/final.gds \
-	  --top fib_top --def build/fib_top_f1100/final.def --blocks fib_bank --out build/revc_masks/mask_changes.txt
+	  --top fib_top --blocks fib_bank --allowed M1 M2 M3 M4 V0 V1 V2 V3 --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  --threads 4 --out build/revc_masks/mask_changes.txt
 
 # revision C's own checks: flat timing on the sign-off layouts, scan shift of the bank's
 # chains on the ECO netlist, and the stack's IR drop with the revision C bank

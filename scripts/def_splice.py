@@ -435,12 +435,50 @@ def trim(arguments):
         if len(added) and len(net_pins) - len(removed) > 1:
             mode = "anchor" if remaining else "plain"
             route_lines.append("\t".join([name, mode] + added))
+    ripped = rip_nets(arguments, design, nets, pins, technology) if arguments.rip_boxes else []
+    for name in ripped:
+        replaced[name] = nets[name].text([])
+        route_lines.append("\t".join([name, "plain"]))
+    if arguments.ripped:
+        with open(arguments.ripped, "w") as handle:
+            handle.write("".join(name + "\n" for name in ripped))
     if faults:
         sys.exit(f"trim: {faults} faults, {arguments.out} not written")
     write_replaced(design, nets, replaced, arguments.out)
     with open(arguments.route, "w") as handle:
         handle.write("".join(line + "\n" for line in route_lines))
     print(f"trim: {len(replaced)} nets cut back, {len(route_lines)} nets to route")
+
+
+def rip_nets(arguments, design, nets, pins, technology):
+    """Unchanged signal nets with metal in one of the boxes and none on the held layers."""
+    boxes = []
+    with open(arguments.rip_boxes) as handle:
+        for line in handle:
+            if line.strip():
+                boxes.append(tuple(int(value) for value in line.split("\t")))
+    # Nets at a macro's pins stay as they are: without generated vias the router could not
+    # reach the SRAM's pins on M4 within their end-of-line rule.
+    macros = set()
+    for span in design.entries["COMPONENTS"]:
+        words = design.entry_text(span).split()
+        if len(words) > 2 and words[2] == "fakeram_256x128":
+            macros.add(words[1])
+    ripped = []
+    for name, net in nets.items():
+        words = net.head + net.tail
+        if name in pins or not net.statements or "CLOCK" in words or "NONDEFAULTRULE" in words:
+            continue
+        if any(words[index + 1] in macros for index, word in enumerate(words[:-1]) if word == "("):
+            continue
+        shapes = [box for statement in net.statements for box in statement_shapes(statement, technology)]
+        if any(box[0] in arguments.held for box in shapes):
+            continue
+        if any(technology.kind.get(box[0]) == "ROUTING" and box[1] < x2 and x1 < box[3] and box[2] < y2 and y1 < box[4]
+               for box in shapes for x1, y1, x2, y2 in boxes):
+            ripped.append(name)
+    print(f"trim: {len(ripped)} nets near the spares to route again whole")
+    return sorted(ripped)
 
 
 def write_replaced(design, nets, replaced, path):
@@ -478,7 +516,7 @@ def splice(arguments):
     write_replaced(design, nets, replaced, arguments.out)
     spliced = Design(arguments.out).nets()
     with open(arguments.tcl, "w") as handle:
-        for name in changed:
+        for name in sorted(set(changed) | set(names)):
             handle.write(wire_script(spliced[name]) if name in spliced else "")
     print(f"splice: {len(replaced)} nets spliced, {len(changed)} wires written to {arguments.tcl}")
 
@@ -578,6 +616,9 @@ def compare(arguments):
     if arguments.nets:
         with open(arguments.nets) as handle:
             expected = sorted({line.split("\t")[0] for line in handle if line.strip()})
+        if arguments.ripped:
+            with open(arguments.ripped) as handle:
+                expected = sorted(set(expected) | {line.strip() for line in handle if line.strip()})
         unexpected = sorted(set(changed_nets) - set(expected))
         if unexpected:
             print(f"compare: rewired nets outside the edit: {' '.join(unexpected)}")
@@ -642,6 +683,9 @@ def main():
     command.add_argument("--lef", nargs="+", required=True)
     command.add_argument("--out", required=True)
     command.add_argument("--route", required=True, help="nets for the scratch router")
+    command.add_argument("--rip-boxes", help="boxes around which unheld nets are routed again whole")
+    command.add_argument("--held", nargs="*", default=[], help="layers that must not change")
+    command.add_argument("--ripped", help="file for the names of the nets routed again whole")
     command.set_defaults(run=trim)
 
     command = commands.add_parser("splice")
@@ -659,6 +703,7 @@ def main():
     command.add_argument("--lef", nargs="+", required=True)
     command.add_argument("--held", nargs="+", default=HELD_LAYERS)
     command.add_argument("--nets", help="pins file whose nets alone may be rewired")
+    command.add_argument("--ripped", help="nets that the stage routed again whole")
     command.set_defaults(run=compare)
 
     command = commands.add_parser("same")

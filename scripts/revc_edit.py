@@ -25,10 +25,13 @@ HELD_LAYERS = {"M5", "M6", "V4", "V5"}
 
 def def_nets(path):
     """Layers that each net's routing uses, every component's place, and each net's name as
-    the DEF and the database write it (brackets of a flattened name escaped)."""
+    the DEF and the database write it (brackets of a flattened name escaped), and the nets
+    that reach an SRAM pin."""
     layers = {}
     places = {}
     raw = {}
+    masters = {}
+    members = {}
     section = None
     statement = []
     for line in Path(path).read_text().splitlines():
@@ -46,6 +49,7 @@ def def_nets(path):
         if words[-1] != ";":
             continue
         if statement[0] == "-" and section == "COMPONENTS":
+            masters[statement[1].replace("\\", "")] = statement[2]
             for key in ("PLACED", "FIXED"):
                 if key in statement:
                     index = statement.index(key)
@@ -60,9 +64,12 @@ def def_nets(path):
                 if match:
                     found.add("V" + match.group(1))
             layers[statement[1].replace("\\", "")] = found
+            members[statement[1].replace("\\", "")] = {statement[index + 1].replace("\\", "")
+                                                    for index, word in enumerate(statement) if word == "("}
             raw[statement[1].replace("\\", "")] = statement[1]
         statement = []
-    return layers, places, raw
+    macro_nets = {net for net, names in members.items() if any(masters.get(name) == "fakeram_256x128" for name in names)}
+    return layers, places, raw, macro_nets
 
 
 def main():
@@ -76,7 +83,7 @@ def main():
     instances, _ = parse_netlist(args.netlist)
     cells = read_liberty_functions(args.liberty)
     simulator = Simulator(instances, cells, width=WIDTH)
-    net_layers, places, def_names = def_nets(args.def_file)
+    net_layers, places, def_names, macro_nets = def_nets(args.def_file)
     mask = (1 << WIDTH) - 1
 
     row_qn = {}
@@ -156,7 +163,7 @@ def main():
             # a net that reaches an SRAM pin ends its wire in the macro's pin access, where
             # the scratch router broke end-of-line rules, so such a net comes last
             nets.sort(key=lambda net: (bool(net_layers.get(net, set()) & HELD_LAYERS),
-                                       any(instances[load][0] == "fakeram_256x128" for load, _ in simulator.loads.get(net, [])),
+                                       net in macro_nets,
                                        net))
             true_net = nets[0]
             reserved.append(true_net)

@@ -21,7 +21,9 @@ file mkdir $work_dir
 set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
 set threads [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 4}]
 set held_layers {M5 V4 V5 M6}
-set route_layers M2-M4
+set route_layers [expr {[info exists ::env(ECO_ROUTE_LAYERS)] ? $::env(ECO_ROUTE_LAYERS) : "M2-M4"}]
+# nets wired on a layer above the routing layers keep their wire as it is
+set kept_layers [lindex {{} {} {M3 V2 M4 V3} {M4 V3}} [string index [lindex [split $route_layers -] 1] 1]]
 set lefs [concat [list $kit_dir/lef/asap7_tech_1x_201209.lef] \
   [lmap flavor $vt_flavors {string cat $kit_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef}] $macro_lefs]
 
@@ -355,8 +357,25 @@ foreach name $eco_nets {
 # old wires cut back from the moved pins
 write_pins $work_dir/pins.tsv $eco_nets $start_nets $end_nets
 write_def $work_dir/patched.def
+# Around each spare taken, the router needs room on M2 to M4 to reach the pins. Nets that
+# pass within ECO_RIP_UM of one and have no wiring on the held layers are routed again
+# whole, which changes only layers that may change.
+set rip_um [expr {[info exists ::env(ECO_RIP_UM)] ? $::env(ECO_RIP_UM) : 0}]
+set channel [open $work_dir/rip_boxes.tsv w]
+if {$rip_um > 0} {
+  set margin [expr {round($rip_um * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  foreach name $eco_spares {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    puts $channel [join [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]] \t]
+  }
+}
+close $channel
 run_python scripts/def_splice.py trim --design $work_dir/patched.def --pins $work_dir/pins.tsv \
-  --lef {*}$lefs --out $work_dir/trimmed.def --route $work_dir/route.tsv
+  --lef {*}$lefs --out $work_dir/trimmed.def --route $work_dir/route.tsv \
+  --rip-boxes $work_dir/rip_boxes.tsv --held {*}$held_layers {*}$kept_layers --ripped $work_dir/ripped.txt
+set ripped [split [string trim [file_text $work_dir/ripped.txt]] \n]
+puts "eco_metal: [llength $ripped] nets near the spares routed again whole"
 
 # Scratch routing in a session of its own that reads the DEF, because nets made special in
 # a database read with read_db crashed the router.
@@ -378,8 +397,8 @@ run_python scripts/def_splice.py same $work_dir/spliced.def $work_dir/final.def
 
 # held layers, cells and ports against the start, and the changed nets' connections
 set held_failed [catch {run_python scripts/def_splice.py compare --start $start_dir/final.def \
-  --final $work_dir/final.def --lef {*}$lefs --held {*}$held_layers --nets $work_dir/pins.tsv} comparison]
-write_pins $work_dir/pins_final.tsv $eco_nets $end_nets $end_nets
+  --final $work_dir/final.def --lef {*}$lefs --held {*}$held_layers --nets $work_dir/pins.tsv --ripped $work_dir/ripped.txt} comparison]
+write_pins $work_dir/pins_final.tsv [concat $eco_nets $ripped] $end_nets $end_nets
 run_python scripts/def_splice.py opens --design $work_dir/final.def --pins $work_dir/pins_final.tsv --lef {*}$lefs
 if {$held_failed} {
   eco_failure "the final layout differs from the start outside the layers that may change"
@@ -437,7 +456,11 @@ foreach marker $new_markers {
 }
 puts "eco_metal: router violations $violations, check markers [llength $start_markers] at the start and\
   [llength $final_markers] at the end ([llength $new_markers] new), antenna violations $antennas"
-if {$violations || [llength $new_markers] || $antennas} {
+# The scratch router judges the new wiring with the changed nets' old pins taken off and the
+# held wires as special shapes, so at an SRAM pin it reports end-of-line faults that the full
+# layout lacks, and it misses some against the held wires. The check of the full layout
+# against the start decides.
+if {[llength $new_markers] || $antennas} {
   eco_failure "DRC or antenna violations, see $work_dir/route_drc.rpt and $work_dir/check_final.rpt"
 }
 

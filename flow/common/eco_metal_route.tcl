@@ -81,6 +81,20 @@ proc hold_net {net} {
 # An anchored net keeps its wire as one pin of its own, which the router reaches from the
 # new pins; the old pins leave the net, since that wire joins them already. Cuts become
 # obstructions, so that new vias keep their spacing to them.
+# The wire's shapes within 3 um of a macro become obstructions too. The macro's pin leaves
+# the net here, and branches joined there broke the end-of-line rule against it and found
+# no room beside the clock wires along the SRAM's edge.
+proc near_macro {x1 y1 x2 y2} {
+  set margin [expr {3 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  foreach box $::macro_boxes {
+    lassign $box mx1 my1 mx2 my2
+    if {$x1 < $mx2 + $margin && $mx1 - $margin < $x2 && $y1 < $my2 + $margin && $my1 - $margin < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc anchor_net {net} {
   set block [ord::get_db_block]
   lassign [wire_shapes [$net getWire]] rects vias
@@ -88,15 +102,22 @@ proc anchor_net {net} {
   set bterm [odb::dbBTerm_create $net eco_anchor_[$net getId]]
   $bterm setIoType INOUT
   set bpin [odb::dbBPin_create $bterm]
+  # a wire that lies wholly by a macro keeps all its shapes as the pin
+  set away [lmap rect $rects {expr {[near_macro {*}[lrange $rect 1 end]] || [[lindex $rect 0] getName] eq "M1" ? [continue] : $rect}}]
+  set by_macro [expr {[llength $away] ? 1 : 0}]
   foreach rect $rects {
-    odb::dbBox_create $bpin {*}$rect
+    if {$by_macro && [near_macro {*}[lrange $rect 1 end]]} {
+      odb::dbObstruction_create $block {*}$rect
+    } else {
+      odb::dbBox_create $bpin {*}$rect
+    }
   }
   foreach via $vias {
     lassign $via via x y
     foreach box [$via getBoxes] {
       set layer [$box getTechLayer]
       set rect [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-      if {[$layer getType] eq "CUT"} {
+      if {[$layer getType] eq "CUT" || ($by_macro && [near_macro {*}$rect])} {
         odb::dbObstruction_create $block $layer {*}$rect
       } else {
         odb::dbBox_create $bpin $layer {*}$rect
@@ -104,6 +125,14 @@ proc anchor_net {net} {
     }
   }
   $bpin setPlacementStatus FIRM
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
 }
 
 set held 0

@@ -248,7 +248,7 @@ proc cluster_seeds {pitch} {
         lappend open $bin
       }
     }
-    set best [nearest_legal {*}$worst_bin]
+    set best {}
     set best_count 0
     foreach place $::legal_places {
       lassign $place px py
@@ -265,6 +265,9 @@ proc cluster_seeds {pitch} {
         set best $place
         set best_count $count
       }
+    }
+    if {![llength $best]} {
+      error [format "spares: no cluster fits within %.1f um of the cell at (%.1f, %.1f)" $::spare_seed_reach {*}$worst_bin]
     }
     lappend seeds $best
   }
