@@ -1137,10 +1137,10 @@ Every placed standard cell must lie within 20 um of a complete cluster, measured
      - derivation
    * - bank
      - 31 (88.6 um2)
-     - the reach needs 31 at a pitch of 28 um, 2.9% of the bank's cells; 2% (22 clusters) does not reach the channels and the strip over the SRAMs
+     - the reach needs 31, 2.9% of the bank's cells; 2% (22 clusters) does not reach the channels and the strip over the SRAMs
    * - dispatch
-     - 32 (91.4 um2)
-     - the reach needs 32 at a pitch of 28 um, 2.2% of the dispatch's cells, above the 2% floor of 29
+     - 33 (94.3 um2)
+     - the reach needs 33, 2.3% of the dispatch's cells, above the 2% floor of 29
    * - top
      - as the reach needs
      - the top's lattice seeds are kept only where a top cell lies within reach, which puts them along the channels and port strips

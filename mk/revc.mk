@@ -124,9 +124,10 @@ revc-masks: build/fib_top_f1100/final.gds build/fib_top_revc/final.gds scripts/m
 	  --top fib_top --blocks fib_bank --allowed M1 M2 M3 M4 V0 V1 V2 V3 --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp \
 	  --threads 4 --out build/revc_masks/mask_changes.txt
 
-# revision C's own checks: flat timing on the sign-off layouts, scan shift of the bank's
-# chains on the ECO netlist, and the stack's IR drop with the revision C bank
-OWN_CHECKS_REVC := flat-timing-revc scan-shift-bank-revc stack-ir-revc revc-masks
+# revision C's own checks: its bench on the RTL and netlists, flat timing on the sign-off
+# layouts, scan shift of the bank's chains on the ECO netlist, the stack's IR drop with the
+# revision C bank and the mask change list
+OWN_CHECKS_REVC := bench-revc bench-revc-netlist flat-timing-revc scan-shift-bank-revc stack-ir-revc revc-masks
 
 .PHONY: own-checks-revc flat-timing-revc scan-shift-bank-revc stack-ir-revc revc-masks
 

@@ -95,6 +95,12 @@ proc near_macro {x1 y1 x2 y2} {
   return 0
 }
 
+# shapes of a kept wire above the routing layers are obstructions, since the router takes a
+# pin shape there for a guide that it may not use
+proc above_routing {layer} {
+  return [expr {[$layer getRoutingLevel] > [[[ord::get_db_tech] findLayer $::top_layer] getRoutingLevel]}]
+}
+
 proc anchor_net {net} {
   set block [ord::get_db_block]
   lassign [wire_shapes [$net getWire]] rects vias
@@ -103,10 +109,11 @@ proc anchor_net {net} {
   $bterm setIoType INOUT
   set bpin [odb::dbBPin_create $bterm]
   # a wire that lies wholly by a macro keeps all its shapes as the pin
-  set away [lmap rect $rects {expr {[near_macro {*}[lrange $rect 1 end]] || [[lindex $rect 0] getName] eq "M1" ? [continue] : $rect}}]
+  set away [lmap rect $rects {expr {[near_macro {*}[lrange $rect 1 end]] || [[lindex $rect 0] getName] eq "M1"
+    || [above_routing [lindex $rect 0]] ? [continue] : $rect}}]
   set by_macro [expr {[llength $away] ? 1 : 0}]
   foreach rect $rects {
-    if {$by_macro && [near_macro {*}[lrange $rect 1 end]]} {
+    if {[above_routing [lindex $rect 0]] || ($by_macro && [near_macro {*}[lrange $rect 1 end]])} {
       odb::dbObstruction_create $block {*}$rect
     } else {
       odb::dbBox_create $bpin {*}$rect
@@ -117,7 +124,7 @@ proc anchor_net {net} {
     foreach box [$via getBoxes] {
       set layer [$box getTechLayer]
       set rect [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-      if {[$layer getType] eq "CUT" || ($by_macro && [near_macro {*}$rect])} {
+      if {[$layer getType] eq "CUT" || [above_routing $layer] || ($by_macro && [near_macro {*}$rect])} {
         odb::dbObstruction_create $block $layer {*}$rect
       } else {
         odb::dbBox_create $bpin $layer {*}$rect

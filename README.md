@@ -12,6 +12,32 @@ partitions, in two grades: 1.0 GHz (release 1.1, in the base revision and revisi
 |---|---|
 | ![routed top](runs/fib_top_routed.png) | ![routed grade top](runs/fib_top_f1100_routed.png) |
 
+## Release 3.0, in development
+
+Release 3.0 is to carry spare cells in every level of the 1.1 GHz grade and revision C, a
+metal-only ECO on the grade's banks that adds the reserved bits 31:27 to the result word
+check (specification, Spare cells and revision C). It is not built or signed off yet:
+release 2.1 below is the current release, and the configurations fib_bank_revc and
+fib_top_revc have no layout. Development runs so far (runs/spares_revc.rst):
+
+| level | state | figures (development build) |
+|---|---|---|
+| fib_bank_f1100 | rebuilt in full from the grade's RTL with spares, SIGNOFF PASS (27 passed) | setup +103.2 ps at SS, hold +6.6 ps at FF; 31 clusters, 682 spares, 88.6 um2 (2.87%); farthest cell 17.7 um from a cluster; utilization 53.9% without spares |
+| fib_dispatch_f1100 | rebuilt with spares; the first build failed sign-off's slew check on one 72-load net, the second (repair limited to 64 loads a net) is routed at +38.1 ps setup and +9.5 ps hold in the flow, its sign-off is running | 33 clusters, 726 spares, 94.3 um2 (2.34%); farthest cell 18.1 um; utilization 51.9% without spares |
+| fib_top_f1100 | trial with spares on the first partition builds: -27.3 ps setup at global route against 0.0 ps in release 2.1; closure open | 34 clusters, 748 spares, 97.2 um2 |
+| fib_bank_revc | edit mapped onto 8 spares of 4 clusters; five metal-only routing attempts left faults at the spares' pins, so there is no routed database | M5, V4, V5, M6 unchanged in every attempt that reached the comparison |
+| fib_top_revc | waits for fib_bank_revc | |
+
+What exists for the release: the spare insertion (flow/common/spares.tcl), the spare-aware
+flow and own checks with their planted-prefix test (make spare-prefix-test), the own check
+spare-cells for each grade level, revision C's RTL patch (eco/revc/rtl.patch, make
+revc-rtl, formally checked against the grade in tests/test_revc_word_check.py), its bench
+(tb/revc, seen to fail on the grade's RTL), the edit mapping (scripts/revc_edit.py), the
+metal-only ECO stage (flow/common/eco_metal.tcl, mk/eco_metal.mk, seen to fail on an edit
+that cuts M5 wiring), the sign-off configurations, the hand-off of revision C and the mask
+change list (scripts/mask_changes.py). make signoff now also builds and signs off revision C,
+so it cannot pass until the stage routes.
+
 ## Release 2.1
 
 Release 2.1 is release 1.1, unchanged, and the 1.1 GHz grade with its flat timing closed at
@@ -355,6 +381,22 @@ run):
 | eco/ | the revision B patch of rtl/; the ECO of the routed bank is made from it by scripts/eco_cones.py and flow/common/eco.tcl |
 
 ## Open items and known weaknesses
+
+- Release 3.0 (runs/spares_revc.rst): the grade top's closure with spares (-27.3 ps at
+  global route in the trial), the grade dispatch's sign-off after its second build, revision
+  C's metal-only routing (faults at the spares' pins under the held wiring, and M4 rules
+  that the scratch router does not see against special wires), and then sign-off, flat
+  timing, mask list and hand-off of revision C and the release run of ten configurations.
+  make signoff includes revision C's two configurations and own checks, so it fails until
+  the stage routes.
+- Revision C's bench counts in sign-off only for coverage and mutants, and not at a release,
+  because the command runs an extra bench nowhere else; the bench and gate-level runs of it
+  are an own check (make bench-revc, bench-revc-netlist).
+- The spare seeding keeps 5.5 um for legalization and later repair; the first grade bank
+  with 4 um of margin failed the 20 um reach by 0.3 um after repair added buffers.
+- In development the dpl stamps of the grade bank and dispatch were renewed by hand after
+  spares.tcl gained a guard that changes nothing for a run that ends; this cost one repeat
+  of the bank, which came out identical. The release run starts from an empty build folder.
 
 - 1.1 GHz grade, flat timing: passes in the release 2.1 run, by +23.2 ps at SS on the
   update inputs, +17.1 ps of hold at FF on the request inputs and +3.7 ps of hold inside the
