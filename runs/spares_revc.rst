@@ -52,7 +52,9 @@ repair now keeps every net to 64 loads (flow/fib_dispatch_f1100/place.tcl). The 
 routed at +38.1 ps setup at SS and +9.5 ps hold at FF in the flow's own timing, with 33
 clusters (726 spares, 94.3 um2, 2.34% of its other cells), the farthest cell 18.1 um from a
 cluster, utilization 51.9% without spares (floorplan check 7 of 7) and an SLVT share of
-13.88%.
+13.88%. Its sign-off run (build/signoff/fib_dispatch_f1100) gave SIGNOFF PASS with 26
+checks passed, +38.1 ps of setup at SS, +9.5 ps of hold at FF and 5.51 mW, against +60.4 ps
+and +12.1 ps in release 2.1.
 
 Grade top with spares, trial
 ----------------------------
@@ -63,11 +65,15 @@ moves them out. Seeding on the unlegalized cells found no cluster place within r
 such a buffer at (203.0, 199.0) um, and the greedy step then repeated without end. spares.tcl
 now stops with that cell's place instead.
 
-A trial of the top on the partitions' views of the first spare builds gave 34 clusters
-(748 cells, 97.2 um2), the farthest cell 13.1 um from a seed, and setup at SS of -34.4 ps
-after repair and -27.3 ps at global route, against -22.2 ps and 0.0 ps in release 2.1's top.
-The spares stand along the top's channels and port strips, where the port logic lies, and
-the top's closure with them is open.
+A trial of the top on the views of the second bank and the first spare dispatch gave 34
+clusters (748 cells, 97.2 um2), the farthest cell 13.1 um from a seed, and setup at SS of
+-34.4 ps after repair and -27.3 ps at global route, against -22.2 ps and 0.0 ps in release
+2.1's top. Its final stage, with the port trade, ended at -37.7 ps setup at SS and +10.2 ps
+hold at FF in the flow's own timing. The failing endpoints are the scan outputs of the north
+banks (scan_out[3] -37.7 ps, scan_out[7] -22.4 ps), the class whose 200 um wires the 60 um
+repeater limit closed in release 2.1, and two bank inputs (-2.8 and -1.4 ps); the update and
+request inputs meet their margins. The top's closure with spares is open, and it must be
+built again on the second dispatch's views.
 
 Revision C's edit
 -----------------
@@ -134,11 +140,15 @@ router's 64 iterations when it does not converge.
      - as 3, SRAM nets never rerouted, kept shapes within 3 um of an SRAM made obstructions, the full-layout check made the judge
      - 7 router violations (end-of-line at an SRAM pin, where the scratch session takes the pin off its net), and 10 new markers in the full-layout check on M4: end-of-line and corner spacing between rerouted nets (net2167, net3167) and held wires, which the scratch router did not see
    * - 5
-     - as 4 on M2 and M3 only, nets with M4 wiring held
-     - 6 to 7 router violations (shorts on M2 and M3 at the spares) through iteration 27
+     - as 4 on M2 and M3 only, nets with M4 wiring held (123 nets routed again whole); kept wire shapes above M3 made obstructions
+     - 5 router violations, shorts and a spacing fault on M2 and M3 against a clock net, VDD and held nets by clusters 16 and 9, and 5 new markers in the full-layout check; M5, V4, V5 and M6 unchanged, all 163 changed nets connected
 
 No attempt has given a clean layout yet, so fib_bank_revc and fib_top_revc have no routed
 database, sign-off or mask list in this record. The held layers stayed unchanged in every
 attempt that reached the compare step. The causes left are the spares' pin access under the
 held M2 and M3 wiring of the hit-term region, and the scratch router's blindness to some
 M4 rules against special wiring.
+
+The grade bank with spares, routed (development build, scripts/layout_png.tcl):
+
+.. image:: fib_bank_f1100_routed.png

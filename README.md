@@ -17,14 +17,15 @@ partitions, in two grades: 1.0 GHz (release 1.1, in the base revision and revisi
 Release 3.0 is to carry spare cells in every level of the 1.1 GHz grade and revision C, a
 metal-only ECO on the grade's banks that adds the reserved bits 31:27 to the result word
 check (specification, Spare cells and revision C). It is not built or signed off yet:
-release 2.1 below is the current release, and the configurations fib_bank_revc and
-fib_top_revc have no layout. Development runs so far (runs/spares_revc.rst):
+release 2.1 below is the current release and builds at its own commit cf969ff, since the
+grade's bank is now built in full with spares here, and the configurations fib_bank_revc
+and fib_top_revc have no layout. Development runs so far (runs/spares_revc.rst):
 
 | level | state | figures (development build) |
 |---|---|---|
 | fib_bank_f1100 | rebuilt in full from the grade's RTL with spares, SIGNOFF PASS (27 passed) | setup +103.2 ps at SS, hold +6.6 ps at FF; 31 clusters, 682 spares, 88.6 um2 (2.87%); farthest cell 17.7 um from a cluster; utilization 53.9% without spares |
-| fib_dispatch_f1100 | rebuilt with spares; the first build failed sign-off's slew check on one 72-load net, the second (repair limited to 64 loads a net) is routed at +38.1 ps setup and +9.5 ps hold in the flow, its sign-off is running | 33 clusters, 726 spares, 94.3 um2 (2.34%); farthest cell 18.1 um; utilization 51.9% without spares |
-| fib_top_f1100 | trial with spares on the first partition builds: -27.3 ps setup at global route against 0.0 ps in release 2.1; closure open | 34 clusters, 748 spares, 97.2 um2 |
+| fib_dispatch_f1100 | rebuilt with spares; the first build failed sign-off's slew check on one 72-load net, the second (repair limited to 64 loads a net) gives SIGNOFF PASS (26 passed) | setup +38.1 ps at SS, hold +9.5 ps at FF; 33 clusters, 726 spares, 94.3 um2 (2.34%); farthest cell 18.1 um; utilization 51.9% without spares |
+| fib_top_f1100 | trial with spares on the first dispatch's views: -37.7 ps setup at SS after its final stage (scan_out[3] and scan_out[7] of the north banks, and two bank inputs by 2.8 ps); closure open | 34 clusters, 748 spares, 97.2 um2; hold +10.2 ps at FF |
 | fib_bank_revc | edit mapped onto 8 spares of 4 clusters; five metal-only routing attempts left faults at the spares' pins, so there is no routed database | M5, V4, V5, M6 unchanged in every attempt that reached the comparison |
 | fib_top_revc | waits for fib_bank_revc | |
 
@@ -382,8 +383,8 @@ run):
 
 ## Open items and known weaknesses
 
-- Release 3.0 (runs/spares_revc.rst): the grade top's closure with spares (-27.3 ps at
-  global route in the trial), the grade dispatch's sign-off after its second build, revision
+- Release 3.0 (runs/spares_revc.rst): the grade top's closure with spares (-37.7 ps at SS
+  on the north banks' scan outputs in the trial) on the second dispatch's views, revision
   C's metal-only routing (faults at the spares' pins under the held wiring, and M4 rules
   that the scratch router does not see against special wires), and then sign-off, flat
   timing, mask list and hand-off of revision C and the release run of ten configurations.
