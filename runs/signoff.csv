@@ -26,19 +26,19 @@ fib_bank_f1100,bench_lookups_per_kcycle,817
 fib_bank_f1100,bench_one_bank_lookups_per_kcycle,500
 fib_bank_f1100,bench_replayed_lookups,16
 fib_bank_f1100,bench_unfenced_move_misses,0
-fib_bank_f1100,cell_area_um2,3066.23
+fib_bank_f1100,cell_area_um2,3172.33
 fib_bank_f1100,core_area_um2,12900.2
 fib_bank_f1100,die_area_um2,13562.4
 fib_bank_f1100,excepted_endpoints,4
 fib_bank_f1100,exceptions,4
-fib_bank_f1100,hold_slack_ns,0.003743
+fib_bank_f1100,hold_slack_ns,0.006566
 fib_bank_f1100,multicycles,19
 fib_bank_f1100,period_ns,0.909
-fib_bank_f1100,power_mw,48.7101
-fib_bank_f1100,setup_slack_ns,0.092445
+fib_bank_f1100,power_mw,48.7786
+fib_bank_f1100,setup_slack_ns,0.103151
 fib_bank_f1100,synth_cells,11618
 fib_bank_f1100,timed_endpoints,21542
-fib_bank_f1100,wire_length_um,181145
+fib_bank_f1100,wire_length_um,182478
 fib_bank_revb,bench_burst_lookups_per_kcycle,610
 fib_bank_revb,bench_burst_max_latency,46
 fib_bank_revb,bench_gap_first_held_offset,-1
@@ -87,19 +87,19 @@ fib_dispatch_f1100,bench_lookups_per_kcycle,817
 fib_dispatch_f1100,bench_one_bank_lookups_per_kcycle,500
 fib_dispatch_f1100,bench_replayed_lookups,16
 fib_dispatch_f1100,bench_unfenced_move_misses,0
-fib_dispatch_f1100,cell_area_um2,4040.35
+fib_dispatch_f1100,cell_area_um2,4117.25
 fib_dispatch_f1100,core_area_um2,7876.35
 fib_dispatch_f1100,die_area_um2,8401.3
 fib_dispatch_f1100,excepted_endpoints,4
 fib_dispatch_f1100,exceptions,4
-fib_dispatch_f1100,hold_slack_ns,0.012125
+fib_dispatch_f1100,hold_slack_ns,0.009518
 fib_dispatch_f1100,multicycles,19
 fib_dispatch_f1100,period_ns,0.909
-fib_dispatch_f1100,power_mw,5.66958
-fib_dispatch_f1100,setup_slack_ns,0.060397
+fib_dispatch_f1100,power_mw,5.51468
+fib_dispatch_f1100,setup_slack_ns,0.038081
 fib_dispatch_f1100,synth_cells,21403
 fib_dispatch_f1100,timed_endpoints,23622
-fib_dispatch_f1100,wire_length_um,229258
+fib_dispatch_f1100,wire_length_um,231330
 fib_top,bench_burst_lookups_per_kcycle,610
 fib_top,bench_burst_max_latency,45
 fib_top,bench_gap_first_held_offset,-1
