@@ -230,7 +230,7 @@ The status column gives what exists now. A status of planned means that the cove
      - serious
      - Revision C's configurations run every locked run except parity_dup, whose reserved-bit case revision C reverses. A revision C bench in new files, with its own model of the word rule, repeats parity_dup's cases with revision C's outcome and adds the reserved-bit cases.
      - bench and gate simulation of fib_bank_revc and fib_top_revc with the reserved-bit runs, and mutants of revision C's RTL
-     - in progress: the revision C bench's three runs fail on the grade's RTL and pass on revision C's, and with them coverage of fib_bank_revc reaches 100% of lines and branches and 29 of 30 mutants and 20 of 20 control mutants are caught (the survivor is the grade's resp_valid reset). The command runs an extra bench only for coverage and mutants, and not at a release, so an own check (make bench-revc, bench-revc-netlist) runs the bench on the RTL and the netlists; no revision C netlist exists yet
+     - in progress: the revision C bench's three runs fail on the grade's RTL and pass on revision C's, and with them coverage of fib_bank_revc reaches 100% of lines and branches and 29 of 30 mutants and 20 of 20 control mutants are caught (the survivor is the grade's resp_valid reset). The command runs an extra bench only for coverage and mutants, and not at a release, so an own check runs the bench on the RTL (make bench-revc, PASS) and the netlists (make bench-revc-netlist); on the grade both fail the reserved-bit runs as they must, and a bank netlist from the fifth routing attempt's DEF passes at gate level, but the stage has written no revision C netlist yet
    * - E2
      - Spare flops with tied clocks. The stitch stage takes every SDFH cell and stops with "no clock port found" on a tied clock pin, the chain check counts spares as flops in no chain, check_setup in every stage's constraint check lists them as unclocked register pins and stops the flow, and flat timing faults on register clock pins that get no clock. The ECO stage runs both checks.
      - serious

@@ -149,6 +149,29 @@ attempt that reached the compare step. The causes left are the spares' pin acces
 held M2 and M3 wiring of the hit-term region, and the scratch router's blindness to some
 M4 rules against special wiring.
 
+Revision C's bench
+------------------
+
+The sign-off command runs an extra bench only for coverage and mutants, so scripts/bench_revc.py
+runs the revision C bench's three runs (parity_cases, reserved_bits, clean_words) on the RTL
+and on the final netlists with the kit's cell models, from a random start state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - make bench-revc (revision C's RTL)
+     - PASS, all three runs (1 min 49 s)
+   * - make bench-revc-grade (the grade's RTL)
+     - parity_cases and reserved_bits end in BENCH FAIL as they must ("hit 1 class 1 next_hop 00001f, expected hit 0"), clean_words passes
+   * - make bench-revc-netlist-grade (the grade's netlists with spares)
+     - the same two runs fail as they must, clean_words passes (7 min 22 s)
+   * - a bank netlist written from the fifth attempt's final DEF, with the grade's top and second dispatch
+     - PASS, all three runs (8 min 31 s); this shows the edit's logic at gate level, but it is not the stage's output
+
+make bench-revc-netlist has not run, because the stage has written no final.v.
+
 The grade bank with spares, routed (development build, scripts/layout_png.tcl):
 
 .. image:: fib_bank_f1100_routed.png
