@@ -202,9 +202,9 @@ Revision B makes entry moves atomic without a software fence. When an update wri
    * - entry moves
      - fenced by software (specification, Enables and fences)
      - no fence, provided the copy is transferred before the clear
-   * - longest lookup latency under an update stream to one bank
-     - 45 cycles
-     - 46 cycles
+   * - longest lookup latency of the update burst run (test=update_burst); bound under an update stream to one bank
+     - 45 cycles; bound 169
+     - 46 cycles; bound 169
    * - fib_bank
      - base database
      - ECO on the routed base bank, with the same outline, pins, macro placement and clock tree

@@ -188,7 +188,7 @@ Every update writes one slot. The key's two halves and upd_result replace the sl
 
 While the core logic is in reset, req_ready, upd_ready and rsp_valid are low, so no transfer takes place. The port logic enters reset at the same edge as the partitions and leaves it two cycles after them, and the edges are given in the specification (Resets). While the ring logic is in reset, ring_out carries idle words and ring_in is ignored.
 
-Latency is counted in core_clk cycles from the edge at which the request is transferred to the rise of rsp_valid (specification, Pipeline and latency). Without bank conflicts it is 13, so the result can be taken at the 14th edge, and it is never more than 18. Under an update stream to one bank it is at most 169 (specification, Worst-case latency under updates).
+Latency is counted in core_clk cycles from the edge at which the request is transferred to the rise of rsp_valid (specification, Pipeline and latency). Without bank conflicts (no probe of the lookup or of an older one is held back, in the issue window or in a bank queue) and with rsp_ready high, it is 13, so the result can be taken at the 14th edge, within the requirements' bound of 18. Under an update stream to one bank it is at most 169 (specification, Worst-case latency under updates).
 
 Requests that meet
 ------------------
@@ -239,7 +239,7 @@ An update transferred before a core reset and not yet written may be lost, and s
 Enables during traffic
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A ring write to control takes effect at the dispatch no later than the fifth core_clk edge after the ring_clk edge at which the node takes the data word. Clearing enable_lookup stops the dispatch from accepting requests, apart from at most two already on their way into it. Requests in the dispatch complete and return their results, and later requests wait in the top's skid buffer until enable_lookup is set again. Clearing enable_update works the same way for updates, and an update already accepted is still written. Clearing enable_count freezes the counters. The order between a control write and a transfer in the same few cycles is free.
+A ring write to control takes effect at the dispatch no later than the fifth core_clk edge after the ring_clk edge at which the control register takes the data word, one ring_clk cycle after the node samples it. Clearing enable_lookup stops the dispatch from accepting requests, apart from at most two already on their way into it. Requests in the dispatch complete and return their results, and later requests wait in the top's skid buffer until enable_lookup is set again. Clearing enable_update works the same way for updates, and an update already accepted is still written. Clearing enable_count freezes the counters. The order between a control write and a transfer in the same few cycles is free.
 
 A fence is complete when status idle reads 1 after enable_lookup was cleared (see the specification, Enables and fences).
 

@@ -229,7 +229,7 @@ Pipeline and latency
 
 Cycles are counted in core_clk periods from edge 0, the rising edge at which the request is transferred at the top's pins. Cycle k begins at edge k, so a register loaded at edge k presents its value in cycle k. The latency of a lookup is the number of the cycle in which rsp_valid first offers its result, which is also the number of periods from the request's transfer to the rise of rsp_valid. The testbench counts latency the same way.
 
-Without conflicts the latency is 13. With rsp_ready high the result is then transferred at edge 14. The bound is 18. The workload run (test=workload) reports FIGURE latency_cycles 13 over its conflict-free lookups.
+Without bank conflicts, that is when no probe of the lookup or of an older one is held back in the issue window or in a bank queue, the latency is 13. With rsp_ready high the result is then transferred at edge 14, within the requirements' bound of 18. The workload run (test=workload) reports FIGURE latency_cycles 13, timed over lookups sent one at a time, each to four banks. The conflict counter (Issue window) counts only probes held in the window, so under a request every cycle with random keys a lookup with no conflict of its own can still wait behind older lookups, and takes more than 13 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +400,7 @@ A probe that issues in an update's gap cycle (n+1) reads the row before the upda
 
 Revision B changes this. The requirements name a probe in its read or compare cycle while an update writes its row. In the schedule above only the probe issued in the gap cycle is in its read cycle during the write, and no probe is ever in its compare cycle during a write, so the compare-cycle case cannot occur. The change therefore compares the row of the update in its write stage with the row of the probe in its read stage. On a match in cycle n+2 the probe's hit is suppressed, its pass sends no response, and the issue pointer moves back by one entry at the end of that cycle. No entry issues in a write cycle, so the suppressed probe is always the youngest issued entry. It keeps its queue entry and its credit and issues again in n+3, ahead of every entry behind it, so no younger update can write its row first. The replay follows a write cycle and is never suppressed again. It answers from the new row, two cycles later than the suppressed pass would have, and every entry behind it issues one cycle later.
 
-The revision B change (eco/revb, applied by make revb-rtl) compares the read and write rows in the bank control, drops the compare cycle of the matching probe, and moves the issue pointer and the head register back to it. It reuses the head and pointer registers, so it adds no flop, and the flow's synthesis of the bank grows from 11,579 to 11,623 cells (9,055.6 to 9,060.9 um2). Under an update stream to one bank the longest lookup latency is 46 cycles in revision B, against 45 in the base (bench test=update_burst), both within the bound of 169.
+The revision B change (eco/revb, applied by make revb-rtl) compares the read and write rows in the bank control, drops the compare cycle of the matching probe, and moves the issue pointer and the head register back to it. It reuses the head and pointer registers, so it adds no flop, and the flow's synthesis of the bank grows from 11,579 to 11,623 cells (9,055.6 to 9,060.9 um2). The longest lookup latency of the update burst run (bench test=update_burst) is 46 cycles in revision B, against 45 in the base. Under an update stream to one bank the bound is 169 cycles in both (Worst-case latency under updates).
 
 Revision B is made as an ECO on the routed bank. Macro placement, outlines, pins and the clock tree are frozen, at most 400 cells per bank are added or moved, and new flops would join existing clock leaves and scan chains. The patched RTL is synthesized with the base settings, and a per-register equivalence run of the two synthesized netlists names the registers whose next state changes: compare_probe, head_valid, head_update, the eight head_row bits and the 24 issue_pointer bits. Their fan-in cones are copied into the routed bank, reusing routed nets that compute the same function, and the gates that no longer drive anything are removed. In the release run this added 137 cells, moved and resized none, removed 41 and needed no flop. The dispatch is unchanged, and the revision B dispatch is the base dispatch.
 
@@ -506,7 +506,7 @@ Registers
    * - 8'h01
      - status
      - ro
-     - [0] parity_error and [1] core_reset_seen, both from the read copy. [2] idle and [3] core_in_reset, both live.
+     - [0] parity_error and [1] core_reset_seen, both from the read copy. [2] idle and [3] core_in_reset, both live. Bits 15:4 read as zero.
    * - 8'h04
      - hit_low
      - ro
@@ -548,7 +548,7 @@ A free-running four-phase handshake copies all three counters and the parity fla
 3. The ring side sees copy_ack through fib_sync, loads the shadows from the snapshot (stable while copy_ack is high), moves core_reset_seen into the shadow status, re-arms it and lowers copy_request.
 4. The core side lowers copy_ack when it sees copy_request low, and the ring side starts the next round when it sees copy_ack low.
 
-A copy completes at least once in every 8 ring_clk cycles while the ring logic is out of reset. A hit_low read made at least 16 ring_clk cycles after the last counted event latches exact counts. The snapshot register and copy_ack are never reset by core_rst_n and follow only the handshake, so the handshake never waits on a core reset. copy_request is cleared by ring reset. A ring read never waits for the handshake and returns the read copy at once.
+A copy completes at least once in every 8 ring_clk cycles while the ring logic is out of reset. A hit_low read made at least 16 ring_clk cycles after the last counted event and after ring_rst_n rises latches exact counts. The snapshot register and copy_ack are never reset by core_rst_n and follow only the handshake, so the handshake never waits on a core reset. copy_request is cleared by ring reset. A ring read never waits for the handshake and returns the read copy at once.
 
 Clocks and modes
 ----------------
