@@ -186,7 +186,7 @@ Every request returns exactly one result, and results leave in request order. Th
 
 Every update writes one slot. The key's two halves and upd_result replace the slot's contents, and the other three slots of the row are kept. For a /64 entry the lower key half is stored but never compared. An update returns nothing at the ports, and its completion is seen through the status bit idle.
 
-While the core logic is in reset, req_ready, upd_ready and rsp_valid are low, so no transfer takes place. The port logic enters reset at the same edge as the partitions and leaves it two cycles after them, and the edges are given in the specification (Resets). While the ring logic is in reset, ring_out carries idle words and ring_in is ignored.
+While the core logic is in reset, req_ready, upd_ready and rsp_valid are low, so no transfer takes place. The port logic enters reset at the same edge as the partitions and leaves it two cycles after them. req_ready and upd_ready are low as launched by that edge, and rsp_valid from the next, and the edges are given in the specification (Resets). While the ring logic is in reset, ring_out carries idle words and ring_in is ignored.
 
 Latency is counted in core_clk cycles from the edge at which the request is transferred to the rise of rsp_valid (specification, Pipeline and latency). Without bank conflicts (no probe of the lookup or of an older one is held back, in the issue window or in a bank queue) and with rsp_ready high, it is 13, so the result can be taken at the 14th edge, within the requirements' bound of 18. Under an update stream to one bank it is at most 169 (specification, Worst-case latency under updates).
 

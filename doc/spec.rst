@@ -575,7 +575,7 @@ The sign-off modes are func and shift. In shift, scan_en is 1, both clocks run a
 Resets
 ------
 
-core_rst_n and ring_rst_n are asynchronous, active-low inputs. Each passes through fib_sync in its own domain and is then used as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. In the core_clk domain one flop after the synchronizer drives rst_n of the partitions, and the reset of the top's port logic (port registers, skid buffers and result buffer) is the AND of that synchronizer output and two further flops. The port logic therefore enters reset at the same edge as the partitions and leaves it two cycles after them, so no port accepts a transfer while the logic behind it is in reset. Both clocks must run during a reset.
+core_rst_n and ring_rst_n are asynchronous, active-low inputs. Each passes through fib_sync in its own domain and is then used as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. In the core_clk domain one flop after the synchronizer drives rst_n of the partitions, and the reset of the top's port logic (port registers, skid buffers and result buffer) is the AND of that synchronizer output and two further flops. The port logic therefore enters reset at the same edge as the partitions and leaves it two cycles after them. The ready flops of the request and update ports take their reset from the AND of the port logic's reset and the synchronizer output, so they enter reset one edge ahead of the port logic and leave it at the same edge. req_ready and upd_ready are therefore low at every edge at which the port logic is in reset, and no port accepts a transfer while the logic behind it is in reset. Both clocks must run during a reset.
 
 Edges are the rising edges of the named clock, counted from the first one after the pin changes.
 
@@ -589,7 +589,9 @@ Edges are the rising edges of the named clock, counted from the first one after 
      - 2nd after core_rst_n falls
    * - partitions and port logic in reset
      - 3rd after the fall
-   * - req_ready, upd_ready and rsp_valid low
+   * - req_ready and upd_ready low
+     - from the 3rd after the fall to the 6th after the rise
+   * - rsp_valid low
      - from the 4th after the fall to the 6th after the rise
    * - partitions out of reset
      - 3rd after core_rst_n rises, first active edge the 4th
@@ -621,7 +623,7 @@ A request or update transferred at the first edge at which req_ready or upd_read
 
 Eight core_clk cycles cover the synchronizer, the reset flops and the edges at which every core_clk register takes its reset. The 40 ns let the ring domain see core_in_reset through its own synchronizer. The copy handshake runs on through a core reset, because the snapshot register and copy_ack are not reset.
 
-The testbench samples the ports on falling edges, counted from the first falling edge after the pin changes. It requires req_ready, upd_ready and rsp_valid low from the 5th falling core_clk edge after core_rst_n falls through the 5th falling edge after it rises, and req_ready and upd_ready both seen high by the 9th falling edge after the rise. These checks follow from the table above wherever in the cycle core_rst_n changes. The testbench changes ring_rst_n just after a falling ring_clk edge. It requires ring_out idle from the 3rd falling edge after the fall, and it sends ring words from the 3rd falling edge after the rise, which the node takes at the 4th rising edge.
+The testbench samples the ports on falling edges, counted from the first falling edge after the pin changes. It requires req_ready and upd_ready low from the 4th falling core_clk edge after core_rst_n falls, and rsp_valid from the 5th, through the 5th falling edge after it rises, and req_ready and upd_ready both seen high by the 9th falling edge after the rise. These checks follow from the table above wherever in the cycle core_rst_n changes. The testbench changes ring_rst_n just after a falling ring_clk edge. It requires ring_out idle from the 3rd falling edge after the fall, and it sends ring words from the 3rd falling edge after the rise, which the node takes at the 4th rising edge.
 
 Scan
 ----

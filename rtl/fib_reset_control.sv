@@ -5,6 +5,7 @@ module fib_reset_control (
   input  logic ring_rst_n,
   output logic partition_rst_n,
   output logic port_rst_n,
+  output logic port_ready_rst_n,
   output logic ring_logic_rst_n
 );
 
@@ -30,5 +31,10 @@ module fib_reset_control (
     port_delay_n <= partition_rst_n;
     port_rst_n <= port_delay_n & core_reset_sync_n;
   end
+
+  // The ports' ready flops take their reset from the synchronizer output, one edge
+  // ahead of the rest of the port logic, so req_ready and upd_ready are low at every
+  // edge at which the port logic is in reset. They leave reset with the port logic.
+  assign port_ready_rst_n = port_rst_n & core_reset_sync_n;
 
 endmodule

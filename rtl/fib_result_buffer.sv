@@ -100,15 +100,16 @@ module fib_result_buffer #(
   fib_skid_buffer #(
     .WIDTH (WIDTH)
   ) u_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (skid_in_valid),
-    .in_ready  (skid_in_ready),
-    .in_data   (skid_in_data),
-    .out_valid (out_valid),
-    .out_ready (out_ready),
-    .out_data  (out_data)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .ready_rst_n (rst_n),
+    .scan_en     (scan_en),
+    .in_valid    (skid_in_valid),
+    .in_ready    (skid_in_ready),
+    .in_data     (skid_in_data),
+    .out_valid   (out_valid),
+    .out_ready   (out_ready),
+    .out_data    (out_data)
   );
 
 endmodule

@@ -3,6 +3,7 @@ module fib_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             ready_rst_n,
   input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
@@ -40,12 +41,21 @@ module fib_skid_buffer #(
     if (!rst_n) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
-      in_ready <= 1'b0;
     end else begin
       if (main_free) begin
         out_valid <= skid_valid | in_fire;
       end
       skid_valid <= skid_valid_next;
+    end
+  end
+
+  // The ready flop takes its own reset, which is low whenever rst_n is low and, at a
+  // port, from one edge earlier, so in_ready is low at every edge at which the logic
+  // behind it is in reset.
+  always_ff @(posedge clk) begin
+    if (!ready_rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
       in_ready <= ~skid_valid_next;
     end
   end

@@ -38,6 +38,7 @@ module fib_top (
 
   logic                     partition_rst_n;
   logic                     port_rst_n;
+  logic                     port_ready_rst_n;
   logic                     ring_logic_rst_n;
 
   logic                     request_valid;
@@ -151,6 +152,7 @@ module fib_top (
     .ring_rst_n       (ring_rst_n),
     .partition_rst_n  (partition_rst_n),
     .port_rst_n       (port_rst_n),
+    .port_ready_rst_n (port_ready_rst_n),
     .ring_logic_rst_n (ring_logic_rst_n)
   );
 
@@ -158,30 +160,32 @@ module fib_top (
   fib_skid_buffer #(
     .WIDTH (REQUEST_WIDTH)
   ) u_request_buffer (
-    .clk       (core_clk),
-    .rst_n     (port_rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (req_valid),
-    .in_ready  (req_ready),
-    .in_data   ({req_key, req_tag}),
-    .out_valid (request_valid),
-    .out_ready (request_permit),
-    .out_data  (request_data)
+    .clk         (core_clk),
+    .rst_n       (port_rst_n),
+    .ready_rst_n (port_ready_rst_n),
+    .scan_en     (scan_en),
+    .in_valid    (req_valid),
+    .in_ready    (req_ready),
+    .in_data     ({req_key, req_tag}),
+    .out_valid   (request_valid),
+    .out_ready   (request_permit),
+    .out_data    (request_data)
   );
 
   // update port
   fib_skid_buffer #(
     .WIDTH (UPDATE_WIDTH)
   ) u_update_buffer (
-    .clk       (core_clk),
-    .rst_n     (port_rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (upd_valid),
-    .in_ready  (upd_ready),
-    .in_data   ({upd_bank, upd_row, upd_slot, upd_key, upd_result}),
-    .out_valid (update_valid),
-    .out_ready (update_permit),
-    .out_data  (update_data)
+    .clk         (core_clk),
+    .rst_n       (port_rst_n),
+    .ready_rst_n (port_ready_rst_n),
+    .scan_en     (scan_en),
+    .in_valid    (upd_valid),
+    .in_ready    (upd_ready),
+    .in_data     ({upd_bank, upd_row, upd_slot, upd_key, upd_result}),
+    .out_valid   (update_valid),
+    .out_ready   (update_permit),
+    .out_data    (update_data)
   );
 
   // The dispatch's ready flags are permissions. They are registered here, so the

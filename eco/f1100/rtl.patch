@@ -114,8 +114,8 @@
 +    .WIDTH        (WIDTH),
 +    .READY_IS_PIN (1'b1)
    ) u_skid (
-     .clk       (clk),
-     .rst_n     (rst_n),
+     .clk         (clk),
+     .rst_n       (rst_n),
 --- a/rtl/fib_skid_buffer.sv
 +++ b/rtl/fib_skid_buffer.sv
 @@ -1,5 +1,6 @@
@@ -126,7 +126,7 @@
  ) (
    input  logic             clk,
    input  logic             rst_n,
-@@ -16,24 +17,15 @@
+@@ -17,24 +18,15 @@
    logic             skid_valid_next;
    logic [WIDTH-1:0] skid_data;
    logic             in_fire;
@@ -157,16 +157,18 @@
  
    // handshake state
    always_ff @(posedge clk) begin
-@@ -42,37 +34,58 @@
+@@ -42,9 +34,7 @@
+       out_valid <= 1'b0;
        skid_valid <= 1'b0;
-       in_ready <= 1'b0;
      end else begin
 -      if (main_free) begin
 -        out_valid <= skid_valid | in_fire;
 -      end
 +      out_valid <= out_ready ? fill : (out_valid | fill);
        skid_valid <= skid_valid_next;
-       in_ready <= ~skid_valid_next;
+     end
+   end
+@@ -60,29 +50,52 @@
      end
    end
  
