@@ -62,6 +62,7 @@ signoff:
 -include mk/spares.mk
 -include mk/revc.mk
 -include mk/bench_revc.mk
+-include mk/ci.mk
 
 # A top's sign-off reads its partitions' reports (levels, macros, power, ir), so in the
 # whole sign-off each top's run waits for its partitions' runs. Revision C's top, a merge

@@ -14,7 +14,7 @@ bench-levels:
 ci-test:
 	$(PYTHON) -m pytest -q tests
 
-ci-bench: bench-levels
+ci-bench: bench-levels bench-patched
 
 # constraints and taps before routing: the bank on its placed database, the dispatch and the
 # top on their synthesized netlists, the top with its partitions as black boxes
@@ -26,4 +26,4 @@ ci-early: $(call stage_file,fib_bank,gpl) build/fib_dispatch/1_synth.v build/fib
 ci-floorplan: $(call stage_file,fib_bank,gpl)
 	$(PYTHON) scripts/check_floorplan.py fib_bank $<
 
-ci: rtl ci-test ci-bench ci-bank ci-floorplan ci-early
+ci: rtl ci-test ci-bench ci-bank ci-floorplan ci-early ci-early-patched

@@ -327,10 +327,14 @@ its commit message and its run record.
 
     bash .ci/run        # installs what it uses, then: make ci
 
-`make ci` runs the model tests (pytest), `signoff run --only lock,design,bench,coverage,mutants`
-for every level (coverage at least 90% of lines and branches), the flow of fib_bank through
-global placement with its stage checks, the floorplan check on the placed bank, and
-`signoff run --early` on every level.
+`make ci` runs the model tests (pytest); `signoff run --only lock,design,bench,coverage,mutants`
+(coverage at least 90% of lines and branches) for the base configuration's three levels and
+for the tops of revision B, the 1.1 GHz grade and revision C on their patched sources (make
+revb-rtl, f1100-rtl and revc-rtl), each top with its partitions in place and revision C's with
+its own bench; the flow of fib_bank through global placement with its stage checks and the
+floorplan check on the placed bank; and `signoff run --early` on the base configuration's three
+levels, on the grade's three (its bank on its placed database, its dispatch and top on their
+synthesized netlists) and on revision C's bank (its synthesized netlist).
 
 The whole flow and sign-off are outside CI (4 h 2 min on this machine for both grades and
 revisions with the own checks, six threads a stage, three targets side by side; release 2.1
