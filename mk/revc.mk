@@ -114,7 +114,8 @@ route-bank-revc: $(REVC_BANK)/final.gds
 views-revc: $(REVC_BANK_FILES)
 route-top-revc: build/fib_top_revc/final.gds
 
-signoff-bank-revc: $(REVC_BANK)/final.gds $(REVC_RTL)
+# sign-off reads revision C's resynthesized netlist (files.synth) for gatesim, size and equiv
+signoff-bank-revc: $(REVC_BANK)/final.gds $(REVC_BANK)/1_synth.v $(REVC_RTL)
 	$(SIGNOFF) run signoff/fib_bank_revc.toml -j $(PARTITION_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fib_bank_revc
 
 signoff-top-revc: build/fib_top_revc/final.gds build/fib_top_f1100/final.odb $(REVC_BANK_FILES) $(F1100_DISPATCH_FILES) $(REVC_RTL)

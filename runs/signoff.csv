@@ -78,7 +78,6 @@ fib_bank_revc,multicycles,19
 fib_bank_revc,period_ns,0.909
 fib_bank_revc,power_mw,48.7793
 fib_bank_revc,setup_slack_ns,0.103231
-fib_bank_revc,synth_cells,11715
 fib_bank_revc,timed_endpoints,21542
 fib_bank_revc,wire_length_um,183073
 fib_dispatch,bench_burst_lookups_per_kcycle,610
@@ -108,19 +107,19 @@ fib_dispatch_f1100,bench_lookups_per_kcycle,817
 fib_dispatch_f1100,bench_one_bank_lookups_per_kcycle,500
 fib_dispatch_f1100,bench_replayed_lookups,16
 fib_dispatch_f1100,bench_unfenced_move_misses,0
-fib_dispatch_f1100,cell_area_um2,4117.25
+fib_dispatch_f1100,cell_area_um2,4117.1
 fib_dispatch_f1100,core_area_um2,7876.35
 fib_dispatch_f1100,die_area_um2,8401.3
 fib_dispatch_f1100,excepted_endpoints,4
 fib_dispatch_f1100,exceptions,4
-fib_dispatch_f1100,hold_slack_ns,0.009518
+fib_dispatch_f1100,hold_slack_ns,0.009464
 fib_dispatch_f1100,multicycles,19
 fib_dispatch_f1100,period_ns,0.909
-fib_dispatch_f1100,power_mw,5.51468
-fib_dispatch_f1100,setup_slack_ns,0.038081
+fib_dispatch_f1100,power_mw,5.5126
+fib_dispatch_f1100,setup_slack_ns,0.054831
 fib_dispatch_f1100,synth_cells,21403
 fib_dispatch_f1100,timed_endpoints,23622
-fib_dispatch_f1100,wire_length_um,231330
+fib_dispatch_f1100,wire_length_um,231394
 fib_top,bench_burst_lookups_per_kcycle,610
 fib_top,bench_burst_max_latency,45
 fib_top,bench_gap_first_held_offset,-1

@@ -1,0 +1,110 @@
+Port ready at the core reset
+============================
+
+The requirements say that no port accepts a transfer while the logic behind it is in reset.
+The locked testbench checks that req_ready and upd_ready are low from reset age 4 (falling
+core_clk edges counted from the fall of core_rst_n) while core_rst_n is low. This record
+gives that check's runs before and after the mend, and the layout and sign-off runs of every
+configuration that the mend touches.
+
+Cause
+-----
+
+fib_reset_control drives port_rst_n low at the 3rd rising core_clk edge after core_rst_n
+falls. fib_skid_buffer reset its in_ready flop synchronously from the same port_rst_n, so
+req_ready and upd_ready fell only at the 4th edge. At that edge a request or update offered
+with valid high was transferred at the pins while the skid buffer took its reset, and the
+item entered nothing. The result buffer's skid buffer has the same structure, but its
+in_ready is internal, and a result offered at the 4th edge is delivered whole.
+
+Mend
+----
+
+fib_reset_control has a new output, port_ready_rst_n, the AND of port_rst_n and the
+synchronized core reset. fib_skid_buffer's in_ready flop takes its reset from a new input,
+ready_rst_n. The top's request and update buffers get port_ready_rst_n, which falls at the
+2nd edge after the fall, so in_ready is low as launched by the 3rd edge, the edge at which
+the port logic takes its reset. The synchronized core reset rises three edges before
+port_rst_n, so port_ready_rst_n rises with port_rst_n, and req_ready and upd_ready still
+rise at the 6th edge after core_rst_n rises. The result buffer passes its own rst_n as
+ready_rst_n, so rsp_valid is as it was. Each ready flop stays at its pin.
+
+The grade's RTL is revision B's patch and then eco/f1100/rtl.patch on a copy of rtl/. The
+grade's skid buffer replaces the data path and keeps the handshake flops, so the patch was
+made again on the mended rtl/: the grade inherits the mend, and the patch's hunk in the
+result buffer keeps only the grade's parameter. make f1100-rtl gives the same files as the
+grade's RTL at the previous commit with the mend applied by hand (compared with diff -r),
+and revision C's patch applies to it unchanged.
+
+Bench before and after
+----------------------
+
+Runs of `signoff run CONFIG --only bench -j 6`, with the locked testbench in both trees:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - configuration
+     - before the mend (commit 109b9da's RTL)
+     - after the mend
+   * - fib_top, base, 1.0 GHz
+     - FAIL, 14 of 15 runs: reset_core, "ready high while the port logic is in reset
+       (req_ready 1 upd_ready 1 at reset age 4)" at core cycle 16361
+     - PASS, 15 of 15 runs
+   * - fib_top_f1100, 909 ps
+     - FAIL, 14 of 16 runs: reset_core at core cycle 16423 and reset_both at core cycle
+       17540, with the same message
+     - PASS, 16 of 16 runs
+
+After the mend, on the RTL: the four-state reset simulation (scripts/reset_sim.py) passes on
+the base RTL and on the grade's RTL in both reset orders, and revision C's own bench
+(scripts/bench_revc.py --view rtl) passes its three runs (parity_cases, reserved_bits,
+clean_words).
+
+CI
+--
+
+make ci, rehearsed on a clean clone of commit ad48c4b with an empty HOME beside the layout
+run below, passed the function checks of all six tops and partitions (fib_bank, fib_dispatch,
+fib_top, fib_top_revb, fib_top_f1100, fib_top_revc: lock, design, bench, coverage and
+mutants), and stopped at the grade bank's early run on its global-placement database:
+"2 of 4 exceptions match no path in any mode" at the func-mode multicycles from scan_in,
+which match a path only once the stitch stage has made the chains. The early runs of the
+grade's dispatch and revision C's bank on their synthesized netlists failed the same way;
+the grade top's passed. With the grade's bank and dispatch judged on their stitch-stage
+databases and revision C's bank on the grade bank's (commit d4723c1), make ci-early-patched
+passed all four in the same clone (1,541 s, with the layout run beside it).
+
+Layout run
+----------
+
+A development build on a new machine, from an empty build folder, `make signoff
+NUM_CORES=6` at commit ad48c4b (the later commits change CI and documents alone), started
+at 03:08 UTC.
+
+At landing (08:40 UTC) the partitions had run and the tops had not:
+
+- fib_bank SIGNOFF PASS (28 passed), +133.0 ps at SS and +3.7 ps of hold at FF, 47.08 mW.
+  Its synthesis netlist and final DEF, and fib_dispatch's synthesis netlist, equal the
+  release 2.1 run's SHA-256 sums (runs/closure_runs.rst). fib_top's synthesis netlist differs,
+  as the mend changes it; fib_bank_revb's differs in a file that names its sources by path
+  and was not compared further.
+- fib_dispatch SIGNOFF PASS (27 passed), +48.6 ps, +10.4 ps. fib_bank_revb SIGNOFF PASS (29
+  passed), +138.4 ps, +3.7 ps.
+- fib_bank_f1100 SIGNOFF PASS (27 passed), +103.2 ps, +6.6 ps, 48.78 mW, the figures of the
+  earlier development build. fib_dispatch_f1100 SIGNOFF PASS (26 passed), +54.8 ps, +9.5 ps
+  (earlier development build +38.1 ps; its detailed routing ran under a heavier load).
+- fib_bank_revc: the edit took the same 8 spares on the same parity nets, the metal-only ECO
+  ended with 0 router violations and 31 check markers before and after (70.4 minutes at four
+  threads). Its sign-off FAILED gatesim, size and equiv with "there is no file
+  build/fib_bank_revc/1_synth.v": make signoff never built revision C's resynthesized
+  netlist, which the earlier development build had from a call by hand. mk/revc.mk now makes
+  signoff-bank-revc depend on it. A run of those three checks alone was started on the
+  netlist and had not ended at landing.
+- fib_top was at its final stage and fib_top_f1100 in detailed routing. fib_top_revb,
+  fib_top_revc, flat timing, the own checks and the hand-off were not reached.
+
+The partitions' detailed routing took 50 to 120 minutes each with up to four levels and a CI
+rehearsal beside it, and make signoff's three job slots held the partitions' sign-off runs
+and revision C's ECO while the tops waited for a slot.

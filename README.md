@@ -12,6 +12,36 @@ partitions, in two grades: 1.0 GHz (release 1.1, in the base revision and revisi
 |---|---|
 | ![routed top](runs/fib_top_routed.png) | ![routed grade top](runs/fib_top_f1100_routed.png) |
 
+## Port-ready mend, layouts in progress
+
+The request and update ports took a transfer at the 4th core_clk edge after core_rst_n fell,
+the edge at which the port logic behind them takes its reset, and lost it. Commit 2eb79c7
+mends this in rtl/, so in every configuration (base, revision B, the grade and revision C):
+the ports' ready flops take their reset one edge ahead of the port logic and leave it with
+it, so req_ready and upd_ready are low from the 3rd edge after the fall (specification,
+Resets; run record runs/reset_ready.rst). The locked testbench's check fails before the mend
+(base at 1.0 GHz: reset_core; grade at 909 ps: reset_core and reset_both) and passes after it.
+
+Only the tops' sources change, so each top needs a new layout run: fib_top (whose layout is
+also revision B's top) and fib_top_f1100 (also revision C's). This development build was
+begun from an empty build folder on a new machine with `make signoff NUM_CORES=6`, and the
+tops had not been laid out when this was written:
+
+| level | state at landing (development build, this run) |
+|---|---|
+| fib_bank | SIGNOFF PASS, 28 passed: +133.0 ps at SS, +3.7 ps hold at FF, 47.08 mW; synthesis netlist and final DEF equal release 2.1's SHA-256 sums |
+| fib_dispatch | SIGNOFF PASS, 27 passed: +48.6 ps, +10.4 ps, 5.05 mW; synthesis netlist equals release 2.1's sum |
+| fib_bank_revb | SIGNOFF PASS, 29 passed: +138.4 ps, +3.7 ps |
+| fib_bank_f1100 | SIGNOFF PASS, 27 passed: +103.2 ps, +6.6 ps, 48.78 mW (as in the earlier development build) |
+| fib_dispatch_f1100 | SIGNOFF PASS, 26 passed: +54.8 ps, +9.5 ps, 5.51 mW (earlier development build +38.1 ps) |
+| fib_bank_revc | ECO as before (8 spares, 40 nets, 0 router violations, 31 markers before and after); SIGNOFF FAIL, 25 passed: gatesim, size and equiv found no resynthesized netlist, since make signoff did not build it (mk/revc.mk now makes signoff-bank-revc depend on it) |
+| fib_top, fib_top_f1100 | mended RTL synthesized; fib_top at its final stage and fib_top_f1100 in detailed routing when the run was stopped for landing |
+| fib_top_revb, fib_top_revc, flat timing, own checks, hand-off | not reached |
+
+Until the tops' runs end and sign off, every top figure in this README (release 3.0 in
+development, release 2.1, targets and measured results) is of the RTL before the mend, and
+so are release 2.1's layouts at commit cf969ff.
+
 ## Release 3.0, in development
 
 Release 3.0 is to carry spare cells in every level of the 1.1 GHz grade and revision C, a
@@ -315,13 +345,16 @@ first release run, at c4d8091, is recorded before it.
 
 ## RTL freeze
 
-The release's RTL is frozen as of commit 830f31e (rtl/ has not changed since; the routed
-runs of this pass called for no RTL change). The grade's RTL (eco/f1100/rtl.patch) is frozen
-as of commit 86befca, with the top's trial gate missed as listed in the open items; neither
-rtl/ nor eco/ has changed since, and releases 2.0 and 2.1 are built from them at commits
-60daf53 and 8895b38. The grade's closure for release 2.1 called for no RTL change. An RTL
-change after either needs a reason from a report, a review or a failing test, written in
-its commit message and its run record.
+The RTL was frozen as of commit 830f31e for release 1.1 and, for the grade (eco/f1100/rtl.patch),
+as of commit 86befca; releases 2.0 and 2.1 are built from those sources at commits 60daf53
+and 8895b38. The one change since is the port-ready mend of commit 2eb79c7, made for a
+failing run of the locked testbench (reset_core: req_ready and upd_ready high at the edge at
+which the port logic takes its core reset, so a transfer at that edge was lost). It changes
+fib_reset_control, fib_skid_buffer, fib_result_buffer's instance and fib_top, in rtl/ and so
+in every configuration, and eco/f1100/rtl.patch was made again on the mended rtl/; the
+banks' and dispatches' sources are unchanged (runs/reset_ready.rst). An RTL change needs a
+reason from a report, a review or a failing test, written in its commit message and its run
+record.
 
 ## Test command
 
@@ -333,8 +366,10 @@ for the tops of revision B, the 1.1 GHz grade and revision C on their patched so
 revb-rtl, f1100-rtl and revc-rtl), each top with its partitions in place and revision C's with
 its own bench; the flow of fib_bank through global placement with its stage checks and the
 floorplan check on the placed bank; and `signoff run --early` on the base configuration's three
-levels, on the grade's three (its bank on its placed database, its dispatch and top on their
-synthesized netlists) and on revision C's bank (its synthesized netlist).
+levels, on the grade's three (its bank and dispatch on their stitch-stage databases, where
+the chains that its func-mode scan_in multicycles need exist, and its top on its synthesized
+netlist) and on revision C's bank (on the grade bank's stitch-stage database, whose cells and
+placement it keeps).
 
 The whole flow and sign-off are outside CI (4 h 2 min on this machine for both grades and
 revisions with the own checks, six threads a stage, three targets side by side; release 2.1
@@ -350,6 +385,7 @@ run):
 | `make flat-timing`, `make flat-timing-revb` | flat timing, clock insertion and skew over every register of every level, SRAM input hold (needs the sign-off runs) |
 | `make handoff` | the hand-off views of each revision and level into build/handoff/REVISION/LEVEL (REVISION base, revb and f1100: GDS, LEF, late and early Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), the comparison of every top view with flat timing, and a check of each file's content |
 | `make model` | the rumur protocol models |
+| `make bench-patched`, `make ci-early-patched` | CI's function checks of the tops of revision B, the grade and revision C, and its early runs of the grade's levels and revision C's bank (in `make ci`) |
 | `make hold-buffers-top` | the top's hold buffers by interface |
 | `make pictures` | layout pictures of the final databases, the top drawn with its partitions |
 | `make eco-test-bank`, `make eco-test-top` | the ECO stage on a routed level with the trial edit in tests/cases, into build/eco_test |
@@ -389,6 +425,20 @@ run):
 
 ## Open items and known weaknesses
 
+- Port-ready mend (runs/reset_ready.rst): the tops of every configuration (fib_top, and with
+  it fib_top_revb; fib_top_f1100, and with it fib_top_revc) need a new layout run on the
+  mended RTL, then sign-off of those four configurations, flat timing of each revision and
+  grade, the own checks that read the top (scan shift, reset simulation on the netlists,
+  stack IR, scan-in reach, revision C's bench on its netlist) and the hand-off views. This
+  development build had not reached them (Port-ready mend, above). No ECO on an earlier
+  routed top was made, since this machine's build folder started empty.
+- CI judges the grade's bank and dispatch early on their stitch-stage databases, since the
+  grade's func-mode multicycles from scan_in match no path before the chains are stitched,
+  and revision C's bank on the grade bank's stitch-stage database, since revision C has no
+  placed database of its own (its cells and placement are the grade bank's). CI's function
+  checks cover revision B, the grade and revision C at their tops only, each with its
+  partitions in place; the partitions' own function runs of those configurations are in
+  their sign-off runs.
 - Release 3.0 (runs/spares_revc.rst): every level of the grade and revision C has been
   routed and signed off in the development build, but the release run of ten configurations
   from a clean clone, with --record and --release, the hand-offs and the comparison of
