@@ -81,9 +81,25 @@ Layout run
 
 A development build on a new machine, from an empty build folder, `make signoff
 NUM_CORES=6` at commit ad48c4b (the later commits change CI and documents alone), started
-at 03:08 UTC.
+at 03:08 UTC on 2026-12-28. It was stopped for landing at 08:40 with the partitions run and
+the tops in their final stage (fib_top) and detailed routing (fib_top_f1100). The build
+folder survived, and at commit 34f7338 the remaining targets were run from the stages that
+had ended (10:20 UTC)::
 
-At landing (08:40 UTC) the partitions had run and the tops had not:
+  make -j 3 -k NUM_CORES=6 --eval 'signoff-top-revc: signoff-bank-revc' \
+    signoff-bank-revc signoff-top signoff-top-f1100 signoff-top-revb signoff-top-revc
+
+The partitions' sign-off reports were those of the first part of the run, so the tops' runs
+read them in place; the --eval line orders revision C's top after its bank's new run.
+Flow figures (flow's own report, all corners) of the new tops:
+
+- fib_top: global route +21.3 ps setup, +18.0 ps hold; detailed route +38.8, +15.9; final
+  +39.1, +17.2.
+- fib_top_f1100: global route -28.7 ps, +13.5 ps; detailed route +7.1, +12.3; final +19.8,
+  +11.7, after the final stage's port window trade of the grade (flow/fib_top_f1100/final_eco.tcl),
+  which took the port paths from +2.2 to +20.0 ps by 153 flavour swaps.
+
+Sign-off (--record, runs/signoff.csv):
 
 - fib_bank SIGNOFF PASS (28 passed), +133.0 ps at SS and +3.7 ps of hold at FF, 47.08 mW.
   Its synthesis netlist and final DEF, and fib_dispatch's synthesis netlist, equal the
@@ -97,14 +113,28 @@ At landing (08:40 UTC) the partitions had run and the tops had not:
   (earlier development build +38.1 ps; its detailed routing ran under a heavier load).
 - fib_bank_revc: the edit took the same 8 spares on the same parity nets, the metal-only ECO
   ended with 0 router violations and 31 check markers before and after (70.4 minutes at four
-  threads). Its sign-off FAILED gatesim, size and equiv with "there is no file
+  threads). Its first sign-off FAILED gatesim, size and equiv with "there is no file
   build/fib_bank_revc/1_synth.v": make signoff never built revision C's resynthesized
-  netlist, which the earlier development build had from a call by hand. mk/revc.mk now makes
-  signoff-bank-revc depend on it. A run of those three checks alone was started on the
-  netlist and had not ended at landing.
-- fib_top was at its final stage and fib_top_f1100 in detailed routing. fib_top_revb,
-  fib_top_revc, flat timing, the own checks and the hand-off were not reached.
+  netlist. mk/revc.mk now makes signoff-bank-revc depend on it, and the run again at
+  34f7338 gave SIGNOFF PASS (28 passed), +103.2 ps, +6.6 ps, 48.78 mW.
+- fib_top SIGNOFF PASS (29 passed), +39.2 ps at SS, +17.2 ps at FF, 194.70 mW, 3,798
+  synthesized cells (3,713 before the mend). fib_top_revb SIGNOFF PASS (29 passed), the same
+  slacks, 194.74 mW.
+- fib_top_f1100 SIGNOFF PASS (29 passed), +19.5 ps, +13.6 ps, 203.51 mW, 4,084 synthesized
+  cells (4,062 before). fib_top_revc SIGNOFF PASS (29 passed), the same slacks, 203.51 mW.
 
 The partitions' detailed routing took 50 to 120 minutes each with up to four levels and a CI
 rehearsal beside it, and make signoff's three job slots held the partitions' sign-off runs
 and revision C's ECO while the tops waited for a slot.
+
+Own checks and hand-off
+-----------------------
+
+Run after the sign-off runs, at 14:46 UTC: make own-checks, own-checks-f1100 and
+own-checks-revc one after another; make handoff from 15:10 beside them, with every stage
+stamp given to make as old (-o), so that it judged no stage again.
+
+- make flat-timing (base): PASS at SS, TT and FF; setup +11.3 ps at SS (+123.1 at TT),
+  hold +3.7 ps at FF, 0 unannotated drivers.
+- make scan-shift (bank, dispatch, top), reset-sim and reset-sim-netlist: PASS.
+

@@ -78,6 +78,7 @@ fib_bank_revc,multicycles,19
 fib_bank_revc,period_ns,0.909
 fib_bank_revc,power_mw,48.7793
 fib_bank_revc,setup_slack_ns,0.103231
+fib_bank_revc,synth_cells,11715
 fib_bank_revc,timed_endpoints,21542
 fib_bank_revc,wire_length_um,183073
 fib_dispatch,bench_burst_lookups_per_kcycle,610
@@ -127,20 +128,20 @@ fib_top,bench_gap_move_misses,0
 fib_top,bench_latency_cycles,13
 fib_top,bench_lookups_per_kcycle,817
 fib_top,bench_one_bank_lookups_per_kcycle,500
-fib_top,cell_area_um2,923.22
+fib_top,cell_area_um2,937.902
 fib_top,core_area_um2,73853.2
 fib_top,die_area_um2,74928.4
 fib_top,die_aspect_ratio,1.61404
 fib_top,excepted_endpoints,428
 fib_top,exceptions,8
-fib_top,hold_slack_ns,0.011569
+fib_top,hold_slack_ns,0.017179
 fib_top,max_delays_ns,1
 fib_top,period_ns,1
-fib_top,power_mw,194.723
-fib_top,setup_slack_ns,0.044223
-fib_top,synth_cells,3713
+fib_top,power_mw,194.704
+fib_top,setup_slack_ns,0.039246
+fib_top,synth_cells,3798
 fib_top,timed_endpoints,7568
-fib_top,wire_length_um,69690.4
+fib_top,wire_length_um,69022.4
 fib_top_f1100,bench_burst_lookups_per_kcycle,610
 fib_top_f1100,bench_burst_max_latency,46
 fib_top_f1100,bench_gap_first_held_offset,-1
@@ -149,21 +150,21 @@ fib_top_f1100,bench_lookups_per_kcycle,817
 fib_top_f1100,bench_one_bank_lookups_per_kcycle,500
 fib_top_f1100,bench_replayed_lookups,16
 fib_top_f1100,bench_unfenced_move_misses,0
-fib_top_f1100,cell_area_um2,1129.57
+fib_top_f1100,cell_area_um2,1130.82
 fib_top_f1100,core_area_um2,73945.3
 fib_top_f1100,die_area_um2,75021.4
 fib_top_f1100,die_aspect_ratio,1.61604
 fib_top_f1100,excepted_endpoints,452
 fib_top_f1100,exceptions,10
-fib_top_f1100,hold_slack_ns,0.010428
+fib_top_f1100,hold_slack_ns,0.013638
 fib_top_f1100,max_delays_ns,0.909
 fib_top_f1100,multicycles,19
 fib_top_f1100,period_ns,0.909
-fib_top_f1100,power_mw,8.4261
-fib_top_f1100,setup_slack_ns,0.014564
-fib_top_f1100,synth_cells,4062
+fib_top_f1100,power_mw,203.509
+fib_top_f1100,setup_slack_ns,0.019492
+fib_top_f1100,synth_cells,4084
 fib_top_f1100,timed_endpoints,7562
-fib_top_f1100,wire_length_um,74766.8
+fib_top_f1100,wire_length_um,74545.9
 fib_top_revb,bench_burst_lookups_per_kcycle,610
 fib_top_revb,bench_burst_max_latency,46
 fib_top_revb,bench_gap_first_held_offset,-1
@@ -172,20 +173,20 @@ fib_top_revb,bench_lookups_per_kcycle,817
 fib_top_revb,bench_one_bank_lookups_per_kcycle,500
 fib_top_revb,bench_replayed_lookups,16
 fib_top_revb,bench_unfenced_move_misses,0
-fib_top_revb,cell_area_um2,923.22
+fib_top_revb,cell_area_um2,937.902
 fib_top_revb,core_area_um2,73853.2
 fib_top_revb,die_area_um2,74928.4
 fib_top_revb,die_aspect_ratio,1.61404
 fib_top_revb,excepted_endpoints,428
 fib_top_revb,exceptions,8
-fib_top_revb,hold_slack_ns,0.011569
+fib_top_revb,hold_slack_ns,0.017179
 fib_top_revb,max_delays_ns,1
 fib_top_revb,period_ns,1
-fib_top_revb,power_mw,194.755
-fib_top_revb,setup_slack_ns,0.044223
-fib_top_revb,synth_cells,3713
+fib_top_revb,power_mw,194.736
+fib_top_revb,setup_slack_ns,0.039246
+fib_top_revb,synth_cells,3798
 fib_top_revb,timed_endpoints,7568
-fib_top_revb,wire_length_um,69690.4
+fib_top_revb,wire_length_um,69022.4
 fib_top_revc,bench_burst_lookups_per_kcycle,610
 fib_top_revc,bench_burst_max_latency,46
 fib_top_revc,bench_gap_first_held_offset,-1
@@ -194,17 +195,18 @@ fib_top_revc,bench_lookups_per_kcycle,817
 fib_top_revc,bench_one_bank_lookups_per_kcycle,500
 fib_top_revc,bench_replayed_lookups,16
 fib_top_revc,bench_unfenced_move_misses,0
-fib_top_revc,cell_area_um2,1129.57
+fib_top_revc,cell_area_um2,1130.82
 fib_top_revc,core_area_um2,73945.3
 fib_top_revc,die_area_um2,75021.4
 fib_top_revc,die_aspect_ratio,1.61604
 fib_top_revc,excepted_endpoints,452
 fib_top_revc,exceptions,10
-fib_top_revc,hold_slack_ns,0.010428
+fib_top_revc,hold_slack_ns,0.013638
 fib_top_revc,max_delays_ns,0.909
 fib_top_revc,multicycles,19
 fib_top_revc,period_ns,0.909
-fib_top_revc,setup_slack_ns,0.01459
-fib_top_revc,synth_cells,4062
+fib_top_revc,power_mw,203.512
+fib_top_revc,setup_slack_ns,0.019519
+fib_top_revc,synth_cells,4084
 fib_top_revc,timed_endpoints,7562
-fib_top_revc,wire_length_um,74766.8
+fib_top_revc,wire_length_um,74545.9

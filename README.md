@@ -12,7 +12,7 @@ partitions, in two grades: 1.0 GHz (release 1.1, in the base revision and revisi
 |---|---|
 | ![routed top](runs/fib_top_routed.png) | ![routed grade top](runs/fib_top_f1100_routed.png) |
 
-## Port-ready mend, layouts in progress
+## Port-ready mend and its layouts
 
 The request and update ports took a transfer at the 4th core_clk edge after core_rst_n fell,
 the edge at which the port logic behind them takes its reset, and lost it. Commit 2eb79c7
@@ -22,25 +22,32 @@ it, so req_ready and upd_ready are low from the 3rd edge after the fall (specifi
 Resets; run record runs/reset_ready.rst). The locked testbench's check fails before the mend
 (base at 1.0 GHz: reset_core; grade at 909 ps: reset_core and reset_both) and passes after it.
 
-Only the tops' sources change, so each top needs a new layout run: fib_top (whose layout is
-also revision B's top) and fib_top_f1100 (also revision C's). This development build was
-begun from an empty build folder on a new machine with `make signoff NUM_CORES=6`, and the
-tops had not been laid out when this was written:
+Only the tops' sources change. Both tops were laid out again from the mended RTL by the
+flow (no ECO on an earlier routed top; this machine's build folder started empty), and every
+configuration was signed off again. Development build, `make signoff NUM_CORES=6` begun at
+commit ad48c4b and resumed at 34f7338 with the remaining sign-off targets (runs/reset_ready.rst,
+Layout run); figures from that build's --record runs (runs/signoff.csv):
 
-| level | state at landing (development build, this run) |
-|---|---|
-| fib_bank | SIGNOFF PASS, 28 passed: +133.0 ps at SS, +3.7 ps hold at FF, 47.08 mW; synthesis netlist and final DEF equal release 2.1's SHA-256 sums |
-| fib_dispatch | SIGNOFF PASS, 27 passed: +48.6 ps, +10.4 ps, 5.05 mW; synthesis netlist equals release 2.1's sum |
-| fib_bank_revb | SIGNOFF PASS, 29 passed: +138.4 ps, +3.7 ps |
-| fib_bank_f1100 | SIGNOFF PASS, 27 passed: +103.2 ps, +6.6 ps, 48.78 mW (as in the earlier development build) |
-| fib_dispatch_f1100 | SIGNOFF PASS, 26 passed: +54.8 ps, +9.5 ps, 5.51 mW (earlier development build +38.1 ps) |
-| fib_bank_revc | ECO as before (8 spares, 40 nets, 0 router violations, 31 markers before and after); SIGNOFF FAIL, 25 passed: gatesim, size and equiv found no resynthesized netlist, since make signoff did not build it (mk/revc.mk now makes signoff-bank-revc depend on it) |
-| fib_top, fib_top_f1100 | mended RTL synthesized; fib_top at its final stage and fib_top_f1100 in detailed routing when the run was stopped for landing |
-| fib_top_revb, fib_top_revc, flat timing, own checks, hand-off | not reached |
+| level | sign-off | setup at SS | hold at FF | power |
+|---|---|---|---|---|
+| fib_bank | SIGNOFF PASS, 28 passed (netlist and final DEF equal release 2.1's SHA-256 sums) | +133.0 ps | +3.7 ps | 47.08 mW |
+| fib_dispatch | SIGNOFF PASS, 27 passed | +48.6 ps | +10.4 ps | 5.05 mW |
+| fib_top | SIGNOFF PASS, 29 passed | +39.2 ps | +17.2 ps | 194.70 mW |
+| fib_bank_revb | SIGNOFF PASS, 29 passed | +138.4 ps | +3.7 ps | |
+| fib_top_revb | SIGNOFF PASS, 29 passed (fib_top's layout with the revision B bank) | +39.2 ps | +17.2 ps | 194.74 mW |
+| fib_bank_f1100 | SIGNOFF PASS, 27 passed | +103.2 ps | +6.6 ps | 48.78 mW |
+| fib_dispatch_f1100 | SIGNOFF PASS, 26 passed | +54.8 ps | +9.5 ps | 5.51 mW |
+| fib_top_f1100 | SIGNOFF PASS, 29 passed | +19.5 ps | +13.6 ps | 203.51 mW |
+| fib_bank_revc | SIGNOFF PASS, 28 passed (metal-only ECO: 8 spares, 40 nets, 0 router violations) | +103.2 ps | +6.6 ps | 48.78 mW |
+| fib_top_revc | SIGNOFF PASS, 29 passed (fib_top_f1100's layout with the revision C bank) | +19.5 ps | +13.6 ps | 203.51 mW |
 
-Until the tops' runs end and sign off, every top figure in this README (release 3.0 in
-development, release 2.1, targets and measured results) is of the RTL before the mend, and
-so are release 2.1's layouts at commit cf969ff.
+Own checks on the new layouts (make own-checks, own-checks-f1100, own-checks-revc) and the
+hand-off views (make handoff) were running when this was written; their state is in Open
+items below and in runs/reset_ready.rst.
+
+The release sections below (release 3.0 in development, release 2.1, targets and measured
+results) give the figures of their own runs, made on the RTL before the mend; release 2.1's
+layouts build at commit cf969ff.
 
 ## Release 3.0, in development
 
@@ -425,13 +432,11 @@ run):
 
 ## Open items and known weaknesses
 
-- Port-ready mend (runs/reset_ready.rst): the tops of every configuration (fib_top, and with
-  it fib_top_revb; fib_top_f1100, and with it fib_top_revc) need a new layout run on the
-  mended RTL, then sign-off of those four configurations, flat timing of each revision and
-  grade, the own checks that read the top (scan shift, reset simulation on the netlists,
-  stack IR, scan-in reach, revision C's bench on its netlist) and the hand-off views. This
-  development build had not reached them (Port-ready mend, above). No ECO on an earlier
-  routed top was made, since this machine's build folder started empty.
+- Port-ready mend (runs/reset_ready.rst): both tops were laid out again and all ten
+  configurations signed off in the development build (Port-ready mend and its layouts,
+  above). The own checks and the hand-off on those layouts had not ended when this was
+  written. No ECO on an earlier routed top was made, since this machine's build folder
+  started empty; no ECO script or patch of an earlier top is made obsolete by the new runs.
 - CI judges the grade's bank and dispatch early on their stitch-stage databases, since the
   grade's func-mode multicycles from scan_in match no path before the chains are stitched,
   and revision C's bank on the grade bank's stitch-stage database, since revision C has no
