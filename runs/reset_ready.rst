@@ -137,4 +137,24 @@ stamp given to make as old (-o), so that it judged no stage again.
 - make flat-timing (base): PASS at SS, TT and FF; setup +11.3 ps at SS (+123.1 at TT),
   hold +3.7 ps at FF, 0 unannotated drivers.
 - make scan-shift (bank, dispatch, top), reset-sim and reset-sim-netlist: PASS.
-
+- make flat-timing-revb (revision B): FAIL at FF, "flat: FF FAIL reference_offset_ps -5.1
+  beyond 5.0". Every path passed: setup +11.5 ps at SS (+123.2 at TT, +191.3 at FF), hold
+  +24.8 / +13.2 / +3.7 ps, reference offset +1.0 / -1.6 / -5.1 ps. The base top's offset at
+  FF is -4.9 ps, and revision B's bank moves the mean of every register by 0.2 ps. The top's
+  final stage balances its own registers by the mean of their errors at SS and FF; its log
+  reads a target of 475.9 ps against a mean of 480.3 ps at SS and 307.2 ps against 303.6 ps
+  at FF, so the top's tree sits about 8 ps apart between the corners relative to the
+  partitions'. In release 2.1 the offset stayed within about 1 ps at SS (runs/closure_runs.rst).
+  The rest of make own-checks passed (floorplans, Vt shares, scan shift of revision B's bank,
+  stack IR 0.757% VDD, 0.676% VSS and, with revision B, 0.757% and 0.674%).
+- make own-checks-f1100: floorplans, Vt shares, scan shift of bank, dispatch and top,
+  reset simulation on RTL and netlists, scan-in reach (12 bits) passed; make
+  flat-timing-f1100 PASS at SS, TT and FF, setup +20.5 ps at SS (+117.4 at TT, +163.3 at FF),
+  hold +25.2 / +15.6 / +6.6 ps, reference offset -1.5 / -1.4 / -2.7 ps; stack IR 0.744% VDD,
+  0.664% VSS; spare cells of bank, dispatch and top passed, and the planted cases of
+  spare-cells-bad and spare-prefix-test failed as they must. The set had not ended at landing
+  (16:05 UTC).
+- make own-checks-revc had not started at landing.
+- make handoff (all four revisions, 15:10 to 16:02 UTC): base, revb, f1100 and revc complete,
+  3 levels and 36 files each, equal to their sources; the top's views of every revision PASS
+  against flat timing at SS, TT and FF.

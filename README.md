@@ -41,9 +41,17 @@ Layout run); figures from that build's --record runs (runs/signoff.csv):
 | fib_bank_revc | SIGNOFF PASS, 28 passed (metal-only ECO: 8 spares, 40 nets, 0 router violations) | +103.2 ps | +6.6 ps | 48.78 mW |
 | fib_top_revc | SIGNOFF PASS, 29 passed (fib_top_f1100's layout with the revision C bank) | +19.5 ps | +13.6 ps | 203.51 mW |
 
-Own checks on the new layouts (make own-checks, own-checks-f1100, own-checks-revc) and the
-hand-off views (make handoff) were running when this was written; their state is in Open
-items below and in runs/reset_ready.rst.
+Own checks and hand-off on the new layouts (runs/reset_ready.rst, Own checks and hand-off):
+
+| check | result (development build, this run) |
+|---|---|
+| make own-checks (base and revision B) | FAILED flat-timing-revb, every other check passed. Revision B's flat timing passes every path (setup +11.5 ps at SS, hold +3.7 ps at FF) but its FF reference offset is -5.1 ps against the check's 5.0 ps limit |
+| make flat-timing (base) | PASS at SS, TT and FF: setup +11.3 ps at SS, hold +3.7 ps at FF, reference offset +1.1 / -1.5 / -4.9 ps |
+| make stack-ir, stack-ir-revb | PASS: 0.757% VDD, 0.676% / 0.674% VSS |
+| make own-checks-f1100 | flat-timing-f1100 PASS at SS, TT and FF (setup +20.5 ps at SS, hold +6.6 ps at FF); scan shift, reset simulation on RTL and netlists, scan-in reach, stack IR (0.744% VDD, 0.664% VSS) and spare cells passed; the set had not ended at landing |
+| make own-checks-revc | not ended at landing |
+| make handoff | base, revb, f1100 and revc complete (36 files each, equal to their sources), every top view PASS against flat timing at SS, TT and FF |
+
 
 The release sections below (release 3.0 in development, release 2.1, targets and measured
 results) give the figures of their own runs, made on the RTL before the mend; release 2.1's
@@ -433,10 +441,17 @@ run):
 ## Open items and known weaknesses
 
 - Port-ready mend (runs/reset_ready.rst): both tops were laid out again and all ten
-  configurations signed off in the development build (Port-ready mend and its layouts,
-  above). The own checks and the hand-off on those layouts had not ended when this was
-  written. No ECO on an earlier routed top was made, since this machine's build folder
-  started empty; no ECO script or patch of an earlier top is made obsolete by the new runs.
+  configurations signed off in the development build, and the hand-off was made (Port-ready
+  mend and its layouts, above). Open: make flat-timing-revb fails its own reference-offset
+  limit at FF (-5.1 ps against 5.0 ps). The new top's final stage balances its register tree
+  to the partitions' mean by the mean of its errors at SS and FF (flow/fib_top/clock_balance.tcl),
+  which left its own registers +4.4 ps late at SS and -3.6 ps early at FF in its own
+  estimate (build log of the final stage); flat timing reads +1.0 and -5.1 ps. The limit
+  guards the port budgets, which count from the top's own register mean; every flat path
+  passes. A clock-tree rebalance of the routed top, then the tops' sign-off and flat timing
+  again, is still to do. Revision C's own checks and the end of the grade's own checks had not
+  been reached at landing. No ECO on an earlier routed top was made, since this machine's
+  build folder started empty, so no ECO script or patch of an earlier top is made obsolete.
 - CI judges the grade's bank and dispatch early on their stitch-stage databases, since the
   grade's func-mode multicycles from scan_in match no path before the chains are stitched,
   and revision C's bank on the grade bank's stitch-stage database, since revision C has no
