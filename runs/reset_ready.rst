@@ -144,7 +144,7 @@ stamp given to make as old (-o), so that it judged no stage again.
   final stage balances its own registers by the mean of their errors at SS and FF; its log
   reads a target of 475.9 ps against a mean of 480.3 ps at SS and 307.2 ps against 303.6 ps
   at FF, so the top's tree sits about 8 ps apart between the corners relative to the
-  partitions'. In release 2.1 the offset stayed within about 1 ps at SS (runs/closure_runs.rst).
+  partitions'. The release 2.1 base flat timing read -0.2 ps at SS (runs/signoff_excerpts.rst).
   The rest of make own-checks passed (floorplans, Vt shares, scan shift of revision B's bank,
   stack IR 0.757% VDD, 0.676% VSS and, with revision B, 0.757% and 0.674%).
 - make own-checks-f1100: floorplans, Vt shares, scan shift of bank, dispatch and top,
@@ -152,9 +152,9 @@ stamp given to make as old (-o), so that it judged no stage again.
   flat-timing-f1100 PASS at SS, TT and FF, setup +20.5 ps at SS (+117.4 at TT, +163.3 at FF),
   hold +25.2 / +15.6 / +6.6 ps, reference offset -1.5 / -1.4 / -2.7 ps; stack IR 0.744% VDD,
   0.664% VSS; spare cells of bank, dispatch and top passed, and the planted cases of
-  spare-cells-bad and spare-prefix-test failed as they must. The set had not ended at landing
-  (16:05 UTC).
-- make own-checks-revc had not started at landing.
+  spare-cells-bad and spare-prefix-test failed as they must. The set was stopped for landing
+  (16:03 UTC) during spare-prefix-test, whose three planted cases had failed as expected.
+- make own-checks-revc was not run: the chain was stopped for landing before it began.
 - make handoff (all four revisions, 15:10 to 16:02 UTC): base, revb, f1100 and revc complete,
   3 levels and 36 files each, equal to their sources; the top's views of every revision PASS
   against flat timing at SS, TT and FF.

@@ -48,8 +48,8 @@ Own checks and hand-off on the new layouts (runs/reset_ready.rst, Own checks and
 | make own-checks (base and revision B) | FAILED flat-timing-revb, every other check passed. Revision B's flat timing passes every path (setup +11.5 ps at SS, hold +3.7 ps at FF) but its FF reference offset is -5.1 ps against the check's 5.0 ps limit |
 | make flat-timing (base) | PASS at SS, TT and FF: setup +11.3 ps at SS, hold +3.7 ps at FF, reference offset +1.1 / -1.5 / -4.9 ps |
 | make stack-ir, stack-ir-revb | PASS: 0.757% VDD, 0.676% / 0.674% VSS |
-| make own-checks-f1100 | flat-timing-f1100 PASS at SS, TT and FF (setup +20.5 ps at SS, hold +6.6 ps at FF); scan shift, reset simulation on RTL and netlists, scan-in reach, stack IR (0.744% VDD, 0.664% VSS) and spare cells passed; the set had not ended at landing |
-| make own-checks-revc | not ended at landing |
+| make own-checks-f1100 | flat-timing-f1100 PASS at SS, TT and FF (setup +20.5 ps at SS, hold +6.6 ps at FF); scan shift, reset simulation on RTL and netlists, scan-in reach, stack IR (0.744% VDD, 0.664% VSS) and spare cells passed; the set was stopped for landing during spare-prefix-test |
+| make own-checks-revc | not run: stopped for landing before it began |
 | make handoff | base, revb, f1100 and revc complete (36 files each, equal to their sources), every top view PASS against flat timing at SS, TT and FF |
 
 
