@@ -5,7 +5,8 @@
 # whose registers' mean stands off that mean. A cell's error is the mean of its errors at
 # SS and FF, as in the clock tree stage, which leaves a region whose clock is mostly cell
 # delay equally early and late at the two corners. A swap that does not bring its
-# registers closer is taken back.
+# registers closer is taken back. Last, the trim below holds the mean of all the top's
+# registers within flat timing's reference offset at both corners.
 source flow/fib_top/view_latency.tcl
 
 set balance_tolerance 3.0
@@ -17,6 +18,9 @@ proc balance_arrival {pin_name corner} {
   return [expr {[dict get $at core_clk $corner] * 1e12}]
 }
 
+# each view's register latency by master and corner, read once from its file
+set balance_view_cache {}
+
 # Arrivals are read from the last timing update, so each reading starts with one.
 proc balance_partitions {{corner slow}} {
   sta::worst_slack_cmd max
@@ -24,7 +28,11 @@ proc balance_partitions {{corner slow}} {
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set name [$inst getName]
-      dict set found $name [expr {[balance_arrival $name/core_clk $corner] + [view_latency [[$inst getMaster] getName] $corner]}]
+      set master [[$inst getMaster] getName]
+      if {![dict exists $::balance_view_cache $master $corner]} {
+        dict set ::balance_view_cache $master $corner [view_latency $master $corner]
+      }
+      dict set found $name [expr {[balance_arrival $name/core_clk $corner] + [dict get $::balance_view_cache $master $corner]}]
     }
   }
   return $found
@@ -154,6 +162,107 @@ proc balance_cell {inst kind name} {
   return $swaps
 }
 
+# Flat timing reads the partitions' registers later than their views project them: by 3.0
+# to 3.6 ps at SS and 1.2 to 1.8 ps at FF, the same on both tops (make flat-timing and make
+# flat-timing-f1100 of the development build, against the projections in the final stage's
+# log). Flat timing counts the top's port budgets from the mean of every register, the top's
+# own run from the mean of the top's registers, and holds the two within 5 ps at each corner
+# (reference_offset_ps). The top's registers balance toward the mean of the SS and FF errors,
+# and their tree is slower at SS against FF than the partitions' trees (base top, flat timing:
+# 480.3 against 303.6 ps, and 479.2 against 308.7 ps for every register), so that balance
+# can leave the offset near the limit at one corner. Where the
+# offset, as flat timing would read it, is beyond the tolerance at SS or FF, the trim steps
+# cells of the register tree one flavour each toward the target at both corners.
+set balance_view_gap_ps {slow 3.3 fast 1.5}
+set balance_trim_tolerance 3.0
+set balance_trim_target 2.0
+set balance_trim_steps 8
+set balance_trim_registers 20
+
+# the top's register mean against the partitions' mean as flat timing reads it, at SS and FF
+proc balance_offsets {} {
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set offsets {}
+  foreach corner {slow fast} {
+    set target [expr {[balance_mean [dict values [balance_partitions $corner]]] + [dict get $::balance_view_gap_ps $corner]}]
+    set values [lmap corners [dict values $latencies] {expr {[dict get $corners $corner] * 1e12}}]
+    lappend offsets [expr {[balance_mean $values] - $target}]
+  }
+  return $offsets
+}
+
+proc balance_worst {offsets} {
+  return [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+}
+
+proc balance_add {offsets delta} {
+  return [lmap offset $offsets change $delta {expr {$offset + $change}}]
+}
+
+# Each step of each cell above at least balance_trim_registers registers is timed once, a
+# smaller cell's step moving the mean by 0.1 ps or less, and steps are then chosen one at a
+# time by their summed effect, since a cell's step moves only the registers below it: each
+# time the step that most lowers the larger offset, until that is within the target or no
+# step lowers it by 0.05 ps. Every step costs about 2 to 3.5 ps at SS for each ps at FF
+# (the final stage's log of the base top), so the larger offset ends near the mean of the
+# two offsets' sizes. A new reading ends the trim.
+proc balance_trim {} {
+  set offsets [balance_offsets]
+  puts [format "balance: trim start offset_slow_ps %.1f offset_fast_ps %.1f" {*}$offsets]
+  if {[balance_worst $offsets] <= $::balance_trim_tolerance} {
+    puts "balance: trim end swaps 0"
+    return 0
+  }
+  set cells {}
+  dict for {name registers} [balance_cells [balance_registers]] {
+    if {[llength $registers] >= $::balance_trim_registers} {
+      lappend cells $name
+    }
+  }
+  set deltas {}
+  foreach name [lsort $cells] {
+    set inst [$::block findInst $name]
+    foreach direction {1 -1} {
+      set master [$inst getMaster]
+      if {![balance_step $inst $direction]} {
+        continue
+      }
+      set trial [balance_offsets]
+      $inst swapMaster $master
+      dict set deltas [list $name $direction] [lmap value $trial offset $offsets {expr {$value - $offset}}]
+    }
+  }
+  set estimate $offsets
+  set chosen {}
+  while {[llength $chosen] < $::balance_trim_steps && [balance_worst $estimate] > $::balance_trim_target} {
+    set best {}
+    set best_worst [expr {[balance_worst $estimate] - 0.05}]
+    dict for {key delta} $deltas {
+      if {[lindex $key 0] in $chosen} {
+        continue
+      }
+      set worst [balance_worst [balance_add $estimate $delta]]
+      if {$worst < $best_worst} {
+        set best_worst $worst
+        set best $key
+      }
+    }
+    if {![llength $best]} {
+      break
+    }
+    set estimate [balance_add $estimate [dict get $deltas $best]]
+    lassign $best name direction
+    lappend chosen $name
+    balance_step [$::block findInst $name] $direction
+    puts [format "balance: trim %s %s estimate_slow_ps %.1f estimate_fast_ps %.1f" $name \
+      [[[$::block findInst $name] getMaster] getName] {*}$estimate]
+  }
+  set offsets [balance_offsets]
+  puts [format "balance: trim end swaps %d of %d cells offset_slow_ps %.1f offset_fast_ps %.1f" \
+    [llength $chosen] [llength $cells] {*}$offsets]
+  return [llength $chosen]
+}
+
 # each climb with the delay cells ahead of it, and the partitions below it
 proc balance_sides {} {
   set sides {}
@@ -207,6 +316,7 @@ proc clock_balance {} {
     set cell [lindex $entry 0]
     incr swaps [balance_cell [$::block findInst $cell] registers [dict get $below $cell]]
   }
+  incr swaps [balance_trim]
   balance_report after
   puts "balance: $swaps flavour swaps on the clock tree"
 }
