@@ -134,11 +134,11 @@ fib_top,die_area_um2,74928.4
 fib_top,die_aspect_ratio,1.61404
 fib_top,excepted_endpoints,428
 fib_top,exceptions,8
-fib_top,hold_slack_ns,0.017179
+fib_top,hold_slack_ns,0.017237
 fib_top,max_delays_ns,1
 fib_top,period_ns,1
-fib_top,power_mw,194.704
-fib_top,setup_slack_ns,0.039246
+fib_top,power_mw,194.703
+fib_top,setup_slack_ns,0.037169
 fib_top,synth_cells,3798
 fib_top,timed_endpoints,7568
 fib_top,wire_length_um,69022.4
@@ -179,11 +179,11 @@ fib_top_revb,die_area_um2,74928.4
 fib_top_revb,die_aspect_ratio,1.61404
 fib_top_revb,excepted_endpoints,428
 fib_top_revb,exceptions,8
-fib_top_revb,hold_slack_ns,0.017179
+fib_top_revb,hold_slack_ns,0.017237
 fib_top_revb,max_delays_ns,1
 fib_top_revb,period_ns,1
 fib_top_revb,power_mw,194.736
-fib_top_revb,setup_slack_ns,0.039246
+fib_top_revb,setup_slack_ns,0.037169
 fib_top_revb,synth_cells,3798
 fib_top_revb,timed_endpoints,7568
 fib_top_revb,wire_length_um,69022.4
