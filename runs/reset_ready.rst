@@ -158,3 +158,79 @@ stamp given to make as old (-o), so that it judged no stage again.
 - make handoff (all four revisions, 15:10 to 16:02 UTC): base, revb, f1100 and revc complete,
   3 levels and 36 files each, equal to their sources; the top's views of every revision PASS
   against flat timing at SS, TT and FF.
+
+Top clock trim
+--------------
+
+make flat-timing-revb's FF reference offset (-5.1 ps against 5.0) came from the top's final
+stage, which balanced the top's own registers by the mean of their errors at SS and FF against
+the partitions' latency as their views project it. Read against the flat runs above, the views
+project the partitions' registers early by 3.0 to 3.6 ps at SS and 1.2 to 1.8 ps at FF, on
+both tops (make flat-timing and make flat-timing-f1100, clock insertion by level, against the
+final stages' "balance: after ... projected_ps" lines), and the top's own tree is slower at SS
+against FF than the partitions' (base, flat: 480.3 / 303.6 ps against 479.2 / 308.7 ps for
+every register).
+
+Commit b9ba237 adds a trim at the end of flow/fib_top/clock_balance.tcl. It adds that gap
+(3.3 ps at SS, 1.5 ps at FF) to the partitions' projected mean and, where the top's register
+mean then stands more than 3.0 ps off at SS or FF, times one flavour step of each cell of the
+top's register tree above at least 20 registers (43 cells on the base top) and takes steps
+one at a time by their summed effect, each the one that most lowers the larger offset. Every
+step moves SS 2 to 4 times as much as FF (the timed steps of the base top's cells), so the
+offsets end near the mean of their sizes. Before the run, on the routed base top read from
+its build folder and written nowhere: a greedy choice by the sum of the squared offsets
+stopped after one step at +1.5 / -4.9 ps, and a random-restart local search over sets of the
+timed steps (a script outside the tree) found none below 4.0 ps at the larger offset.
+
+The final stages of both tops ran again (`make -j 2 NUM_CORES=6` of build/fib_top/final.gds,
+build/fib_top_f1100/final.gds and the revision B and C top GDS, 19:05 to 19:17 UTC on
+2026-12-28, with every stage stamp but the two final stages' and every committed file given
+to make as old, -o, since the checkout's files are newer than the build):
+
+- fib_top: trim from +1.1 / -5.1 ps (SS / FF) by 2 swaps, clkbuf_core_tap_west R to L and
+  clkbuf_delay_17 SL to L, to +4.0 / -4.1 ps. The top's register mean moved from 480.3 to
+  483.2 ps at SS and from 303.6 to 304.6 ps at FF; its skew from 19.5 to 14.1 ps at SS and
+  from 21.3 to 23.1 ps at FF. Flow: setup +42.7 ps, hold +17.2 ps (before: +39.1, +17.2).
+- fib_top_f1100: trim start -1.8 / -2.7 ps, no swap. final.odb, final.def, final.v,
+  final.sdc and the scan chain files have the SHA-256 sums of the earlier run; final.spef
+  differs only in its *DATE line, and final.gds (and the revision C top's) only in the GDS
+  records' dates (compared with those dates zeroed, by a script outside the tree). Its sign-off and revision C's top's
+  were not run again.
+
+Sign-off again (`make -j 2 -k SIGNOFF_JOBS=7 signoff-top signoff-top-revb`, with --record,
+19:17 to 20:42 UTC):
+
+- fib_top SIGNOFF PASS (29 passed), setup +37.2 ps at SS (+39.2 before the trim), hold
+  +17.2 ps at FF, 194.70 mW.
+- fib_top_revb SIGNOFF PASS (29 passed), the same slacks, 194.74 mW.
+
+Own checks and hand-off again, each set's checks run by one make each with the same -o
+options (make does not pass -o to a set's sub-makes), in the sets' order:
+
+- make flat-timing (base): PASS at SS, TT and FF; setup +11.4 ps at SS (+122.6 at TT,
+  +190.6 at FF), hold +24.8 / +13.2 / +3.7 ps, reference offset +4.0 / +0.1 / -4.0 ps.
+- make flat-timing-revb: PASS at SS, TT and FF; setup +12.0 ps at SS (+123.5 at TT, +191.3
+  at FF), hold +24.8 / +13.2 / +3.7 ps, reference offset +3.9 / -0.0 / -4.1 ps.
+- The rest of make own-checks passed: floorplans of bank, dispatch and top (7 of 7 each),
+  Vt shares (SLVT 8.66%, 14.12%, 5.38%), scan shift of bank, dispatch and top and of
+  revision B's bank, reset simulation on the RTL and the netlists, revision B's bank's
+  floorplan and Vt share, stack IR 0.757% VDD and 0.676% VSS, with revision B 0.757% and
+  0.674%.
+- make own-checks-f1100, the whole set (19:20 to 19:59 UTC): every check passed, with the
+  figures of the run above (flat-timing-f1100: setup +20.5 ps at SS, hold +6.6 ps at FF,
+  reference offset -1.5 / -1.4 / -2.7 ps; stack IR 0.744% VDD, 0.664% VSS; Vt shares 8.35%,
+  13.88%, 6.34% SLVT); spare-cells-bad caught its floating input and spare-prefix-test's
+  planted cases failed as they must, every original passing.
+- make own-checks-revc (from 19:59 UTC): bench-revc and bench-revc-netlist PASS (parity_cases,
+  reserved_bits, clean_words); flat-timing-revc PASS at SS, TT and FF, setup +22.1 ps at SS
+  (+115.9 at TT, +162.7 at FF), hold +25.2 / +15.6 / +6.6 ps, reference offset -1.5 / -1.4 /
+  -2.7 ps; scan-shift-bank-revc PASS; stack-ir-revc PASS, 0.744% VDD, 0.664% VSS.
+  revc-masks and revc-compare-path were still running at this commit.
+- make handoff-base and handoff-revb (19:31 to 20:00 UTC): complete, 3 levels and 36 files
+  each, equal to their sources; the top's late and early views PASS against flat timing at
+  SS, TT and FF. make handoff-f1100 and handoff-revc again, since the grade's top files were
+  written anew (20:08 to 20:37 UTC): complete, 3 levels and 36 files each, equal to their
+  sources; the top's views PASS against flat timing at SS, TT and FF.
+
+The top's layout picture (runs/fib_top_routed.png) was not drawn again: the two swaps keep
+each cell's footprint and wires.

@@ -199,13 +199,13 @@ proc balance_add {offsets delta} {
   return [lmap offset $offsets change $delta {expr {$offset + $change}}]
 }
 
-# Each step of each cell above at least balance_trim_registers registers is timed once, a
-# smaller cell's step moving the mean by 0.1 ps or less, and steps are then chosen one at a
-# time by their summed effect, since a cell's step moves only the registers below it: each
-# time the step that most lowers the larger offset, until that is within the target or no
-# step lowers it by 0.05 ps. Every step costs about 2 to 3.5 ps at SS for each ps at FF
-# (the final stage's log of the base top), so the larger offset ends near the mean of the
-# two offsets' sizes. A new reading ends the trim.
+# Each step of each cell above at least balance_trim_registers registers is timed once (on
+# the base top a smaller cell's step moved the mean by 0.15 ps or less), and steps are then
+# chosen one at a time by their summed effect, since a cell's step moves only the registers
+# below it: each time the step that most lowers the larger offset, until that is within the
+# target or no step lowers it by 0.05 ps. On the base top every step moved SS 2 to 4 times as
+# much as FF (runs/reset_ready.rst, Top clock trim), so the larger offset ends near the mean
+# of the two offsets' sizes. A new reading ends the trim.
 proc balance_trim {} {
   set offsets [balance_offsets]
   puts [format "balance: trim start offset_slow_ps %.1f offset_fast_ps %.1f" {*}$offsets]

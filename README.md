@@ -26,32 +26,38 @@ Only the tops' sources change. Both tops were laid out again from the mended RTL
 flow (no ECO on an earlier routed top; this machine's build folder started empty), and every
 configuration was signed off again. Development build, `make signoff NUM_CORES=6` begun at
 commit ad48c4b and resumed at 34f7338 with the remaining sign-off targets (runs/reset_ready.rst,
-Layout run); figures from that build's --record runs (runs/signoff.csv):
+Layout run). The top's final stage then ran again at commit b9ba237, whose clock balance
+trims the mean of the top's own registers toward flat timing's reference at SS and FF
+(flow/fib_top/clock_balance.tcl): two flavour swaps on the base top's register tree, and
+none on the grade's top, whose database, netlist and parasitics came out unchanged. fib_top
+and fib_top_revb were signed off again on the new base top (runs/reset_ready.rst, Top clock
+trim). Figures from that build's --record runs (runs/signoff.csv):
 
 | level | sign-off | setup at SS | hold at FF | power |
 |---|---|---|---|---|
 | fib_bank | SIGNOFF PASS, 28 passed (netlist and final DEF equal release 2.1's SHA-256 sums) | +133.0 ps | +3.7 ps | 47.08 mW |
 | fib_dispatch | SIGNOFF PASS, 27 passed | +48.6 ps | +10.4 ps | 5.05 mW |
-| fib_top | SIGNOFF PASS, 29 passed | +39.2 ps | +17.2 ps | 194.70 mW |
+| fib_top | SIGNOFF PASS, 29 passed | +37.2 ps | +17.2 ps | 194.70 mW |
 | fib_bank_revb | SIGNOFF PASS, 29 passed | +138.4 ps | +3.7 ps | |
-| fib_top_revb | SIGNOFF PASS, 29 passed (fib_top's layout with the revision B bank) | +39.2 ps | +17.2 ps | 194.74 mW |
+| fib_top_revb | SIGNOFF PASS, 29 passed (fib_top's layout with the revision B bank) | +37.2 ps | +17.2 ps | 194.74 mW |
 | fib_bank_f1100 | SIGNOFF PASS, 27 passed | +103.2 ps | +6.6 ps | 48.78 mW |
 | fib_dispatch_f1100 | SIGNOFF PASS, 26 passed | +54.8 ps | +9.5 ps | 5.51 mW |
 | fib_top_f1100 | SIGNOFF PASS, 29 passed | +19.5 ps | +13.6 ps | 203.51 mW |
 | fib_bank_revc | SIGNOFF PASS, 28 passed (metal-only ECO: 8 spares, 40 nets, 0 router violations) | +103.2 ps | +6.6 ps | 48.78 mW |
 | fib_top_revc | SIGNOFF PASS, 29 passed (fib_top_f1100's layout with the revision C bank) | +19.5 ps | +13.6 ps | 203.51 mW |
 
-Own checks and hand-off on the new layouts (runs/reset_ready.rst, Own checks and hand-off):
+Own checks and hand-off on the new layouts, after the top clock trim (runs/reset_ready.rst,
+Top clock trim; each set's checks run by make in the set's order):
 
 | check | result (development build, this run) |
 |---|---|
-| make own-checks (base and revision B) | FAILED flat-timing-revb, every other check passed. Revision B's flat timing passes every path (setup +11.5 ps at SS, hold +3.7 ps at FF) but its FF reference offset is -5.1 ps against the check's 5.0 ps limit |
-| make flat-timing (base) | PASS at SS, TT and FF: setup +11.3 ps at SS, hold +3.7 ps at FF, reference offset +1.1 / -1.5 / -4.9 ps |
+| make own-checks (base and revision B) | PASS, all 16 checks (flat-timing and flat-timing-revb run after the sign-off runs, the rest beside them) |
+| make flat-timing (base) | PASS at SS, TT and FF: setup +11.4 ps at SS, hold +3.7 ps at FF, reference offset +4.0 / +0.1 / -4.0 ps |
+| make flat-timing-revb | PASS at SS, TT and FF: setup +12.0 ps at SS, hold +3.7 ps at FF, reference offset +3.9 / -0.0 / -4.1 ps (before the trim: FAIL, -5.1 ps at FF) |
 | make stack-ir, stack-ir-revb | PASS: 0.757% VDD, 0.676% / 0.674% VSS |
-| make own-checks-f1100 | flat-timing-f1100 PASS at SS, TT and FF (setup +20.5 ps at SS, hold +6.6 ps at FF); scan shift, reset simulation on RTL and netlists, scan-in reach, stack IR (0.744% VDD, 0.664% VSS) and spare cells passed; the set was stopped for landing during spare-prefix-test |
-| make own-checks-revc | not run: stopped for landing before it began |
+| make own-checks-f1100 | PASS, all 19 checks: flat-timing-f1100 at SS, TT and FF (setup +20.5 ps at SS, hold +6.6 ps at FF, reference offset -1.5 / -1.4 / -2.7 ps); floorplans, Vt shares, scan shift, reset simulation on RTL and netlists, scan-in reach (12 bits), stack IR (0.744% VDD, 0.664% VSS), spare cells; the planted cases of spare-cells-bad and spare-prefix-test fail as they must |
+| make own-checks-revc | bench-revc and bench-revc-netlist PASS (3 runs each); flat-timing-revc PASS at SS, TT and FF (setup +22.1 ps at SS, hold +6.6 ps at FF, reference offset -1.5 / -1.4 / -2.7 ps); scan-shift-bank-revc PASS; stack-ir-revc PASS (0.744% VDD, 0.664% VSS); revc-masks and revc-compare-path still running at this commit |
 | make handoff | base, revb, f1100 and revc complete (36 files each, equal to their sources), every top view PASS against flat timing at SS, TT and FF |
-
 
 The release sections below (release 3.0 in development, release 2.1, targets and measured
 results) give the figures of their own runs, made on the RTL before the mend; release 2.1's
@@ -440,18 +446,21 @@ run):
 
 ## Open items and known weaknesses
 
-- Port-ready mend (runs/reset_ready.rst): both tops were laid out again and all ten
-  configurations signed off in the development build, and the hand-off was made (Port-ready
-  mend and its layouts, above). Open: make flat-timing-revb fails its own reference-offset
-  limit at FF (-5.1 ps against 5.0 ps). The new top's final stage balances its register tree
-  to the partitions' mean by the mean of its errors at SS and FF (flow/fib_top/clock_balance.tcl),
-  which left its own registers +4.4 ps late at SS and -3.6 ps early at FF in its own
-  estimate (build log of the final stage); flat timing reads +1.0 and -5.1 ps. The limit
-  guards the port budgets, which count from the top's own register mean; every flat path
-  passes. A clock-tree rebalance of the routed top, then the tops' sign-off and flat timing
-  again, is still to do. Revision C's own checks and the end of the grade's own checks had not
-  been reached at landing. No ECO on an earlier routed top was made, since this machine's
-  build folder started empty, so no ECO script or patch of an earlier top is made obsolete.
+- Port-ready mend (runs/reset_ready.rst): both tops were laid out again, the base top's clock
+  tree trimmed in its final stage, all ten configurations signed off in the development build,
+  the own checks run and the hand-off made (Port-ready mend and its layouts, above). The base
+  top's flat reference offset is +4.0 / -4.0 ps at SS / FF (revision B +3.9 / -4.1) against
+  the check's 5.0 ps: a flavour step on the routed tree moves SS 2 to 4 times as much as FF,
+  so the trim cannot bring both corners nearer the partitions' mean; that needs a tree whose
+  ratio of SS to FF delay is nearer the partitions'. The trim's gap between the views'
+  projection and flat timing (3.3 ps at SS, 1.5 ps at FF) is a constant read from this
+  build's flat runs, and a new partition layout needs it read again. The sign-off runs of fib_top_f1100 and
+  fib_top_revc are those made before the trim, whose rerun of the grade's final stage gave the
+  same database, netlist and parasitics. The layouts were built with flow/fib_top/clock_balance.tcl
+  at commit b9ba237; a later commit changes only its comments, so a development build's next
+  make runs both tops' final stages again (the stamps follow content). No ECO on an earlier
+  routed top was made, since this machine's build folder started empty, so no ECO script or
+  patch of an earlier top is made obsolete.
 - CI judges the grade's bank and dispatch early on their stitch-stage databases, since the
   grade's func-mode multicycles from scan_in match no path before the chains are stitched,
   and revision C's bank on the grade bank's stitch-stage database, since revision C has no
