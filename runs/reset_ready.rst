@@ -187,7 +187,7 @@ build/fib_top_f1100/final.gds and the revision B and C top GDS, 19:05 to 19:17 U
 2026-12-28, with every stage stamp but the two final stages' and every committed file given
 to make as old, -o, since the checkout's files are newer than the build):
 
-- fib_top: trim from +1.1 / -5.1 ps (SS / FF) by 2 swaps, clkbuf_core_tap_west R to L and
+- fib_top: trim from +1.1 / -5.1 ps (SS / FF) by 2 swaps, clkbuf_core_tap_west L to R and
   clkbuf_delay_17 SL to L, to +4.0 / -4.1 ps. The top's register mean moved from 480.3 to
   483.2 ps at SS and from 303.6 to 304.6 ps at FF; its skew from 19.5 to 14.1 ps at SS and
   from 21.3 to 23.1 ps at FF. Flow: setup +42.7 ps, hold +17.2 ps (before: +39.1, +17.2).
