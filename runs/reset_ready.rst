@@ -225,7 +225,9 @@ options (make does not pass -o to a set's sub-makes), in the sets' order:
   reserved_bits, clean_words); flat-timing-revc PASS at SS, TT and FF, setup +22.1 ps at SS
   (+115.9 at TT, +162.7 at FF), hold +25.2 / +15.6 / +6.6 ps, reference offset -1.5 / -1.4 /
   -2.7 ps; scan-shift-bank-revc PASS; stack-ir-revc PASS, 0.744% VDD, 0.664% VSS.
-  revc-masks and revc-compare-path were still running at this commit.
+  make revc-masks (20:30 to 21:10 UTC): 5 of 45 layers differ, 0 faults, M1, V1, M2, V2 and
+  M3, each inside the banks and allowed; make revc-compare-path: worst compare cycle +347.9 ps
+  on the grade's bank and +216.5 ps on revision C's at SS. The set passed (21:12 UTC).
 - make handoff-base and handoff-revb (19:31 to 20:00 UTC): complete, 3 levels and 36 files
   each, equal to their sources; the top's late and early views PASS against flat timing at
   SS, TT and FF. make handoff-f1100 and handoff-revc again, since the grade's top files were

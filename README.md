@@ -56,7 +56,7 @@ Top clock trim; each set's checks run by make in the set's order):
 | make flat-timing-revb | PASS at SS, TT and FF: setup +12.0 ps at SS, hold +3.7 ps at FF, reference offset +3.9 / -0.0 / -4.1 ps (before the trim: FAIL, -5.1 ps at FF) |
 | make stack-ir, stack-ir-revb | PASS: 0.757% VDD, 0.676% / 0.674% VSS |
 | make own-checks-f1100 | PASS, all 19 checks: flat-timing-f1100 at SS, TT and FF (setup +20.5 ps at SS, hold +6.6 ps at FF, reference offset -1.5 / -1.4 / -2.7 ps); floorplans, Vt shares, scan shift, reset simulation on RTL and netlists, scan-in reach (12 bits), stack IR (0.744% VDD, 0.664% VSS), spare cells; the planted cases of spare-cells-bad and spare-prefix-test fail as they must |
-| make own-checks-revc | bench-revc and bench-revc-netlist PASS (3 runs each); flat-timing-revc PASS at SS, TT and FF (setup +22.1 ps at SS, hold +6.6 ps at FF, reference offset -1.5 / -1.4 / -2.7 ps); scan-shift-bank-revc PASS; stack-ir-revc PASS (0.744% VDD, 0.664% VSS); revc-masks and revc-compare-path still running at this commit |
+| make own-checks-revc | bench-revc and bench-revc-netlist PASS (3 runs each); flat-timing-revc PASS at SS, TT and FF (setup +22.1 ps at SS, hold +6.6 ps at FF, reference offset -1.5 / -1.4 / -2.7 ps); scan-shift-bank-revc PASS; stack-ir-revc PASS (0.744% VDD, 0.664% VSS); revc-masks: M1, V1, M2, V2 and M3 differ, only inside the banks, 0 faults; revc-compare-path +347.9 ps (grade) and +216.5 ps (revision C) at SS; the set passed |
 | make handoff | base, revb, f1100 and revc complete (36 files each, equal to their sources), every top view PASS against flat timing at SS, TT and FF |
 
 The release sections below (release 3.0 in development, release 2.1, targets and measured
@@ -448,7 +448,7 @@ run):
 
 - Port-ready mend (runs/reset_ready.rst): both tops were laid out again, the base top's clock
   tree trimmed in its final stage, all ten configurations signed off in the development build,
-  the own checks run and the hand-off made (Port-ready mend and its layouts, above). The base
+  every own check set passed and the hand-off made (Port-ready mend and its layouts, above). The base
   top's flat reference offset is +4.0 / -4.0 ps at SS / FF (revision B +3.9 / -4.1) against
   the check's 5.0 ps: a flavour step on the routed tree moves SS 2 to 4 times as much as FF,
   so the trim cannot bring both corners nearer the partitions' mean; that needs a tree whose
