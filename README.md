@@ -47,7 +47,8 @@ trim). Figures from that build's --record runs (runs/signoff.csv):
 | fib_top_revc | SIGNOFF PASS, 29 passed (fib_top_f1100's layout with the revision C bank) | +19.5 ps | +13.6 ps | 203.51 mW |
 
 Own checks and hand-off on the new layouts, after the top clock trim (runs/reset_ready.rst,
-Top clock trim; each set's checks run by make in the set's order):
+Top clock trim; each check of a set run by a make of its own, with the stage stamps and the
+committed files given to make as old, since this checkout's files are newer than the build):
 
 | check | result (development build, this run) |
 |---|---|
