@@ -36,13 +36,24 @@ place: place-bank place-dispatch place-top
 # by side, and their sign-off runs beside the tops' builds. Revision B's bank is the ECO of
 # the routed base bank, and its top is the base top's layout with that bank. Revision C's
 # bank is the metal-only ECO of the grade's bank, and its top is the grade top's layout with it.
+# Its last line names each part that failed: the configurations whose sign-off targets make
+# did not remake (from make's own error lines, kept in build/signoff/make_signoff.log), and
+# each own-check set, whose own last line names its failed checks.
+SIGNOFF_CONFIGURATIONS := signoff-bank signoff-dispatch signoff-top signoff-bank-revb signoff-top-revb \
+  signoff-bank-f1100 signoff-dispatch-f1100 signoff-top-f1100 signoff-bank-revc signoff-top-revc
+
 signoff:
-	@status=0; $(MAKE) --no-print-directory -j 3 -k SIGNOFF_ORDERED=1 signoff-bank signoff-dispatch signoff-top \
-	  signoff-bank-revb signoff-top-revb signoff-bank-f1100 signoff-dispatch-f1100 signoff-top-f1100 \
-	  signoff-bank-revc signoff-top-revc || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-f1100 || status=1; \
-	$(MAKE) --no-print-directory own-checks-revc || status=1; exit $$status
+	@mkdir -p build/signoff; failed=""; \
+	set -o pipefail; $(MAKE) --no-print-directory -j 3 -k SIGNOFF_ORDERED=1 $(SIGNOFF_CONFIGURATIONS) 2>&1 \
+	  | tee build/signoff/make_signoff.log || failed="$$failed sign-off ($$(sed -n \
+	  -e "s/.*Target '\(signoff-[a-z0-9-]*\)' not remade because of errors.*/\1/p" \
+	  -e 's/.*\*\*\* \[[^]]*: \(signoff-[a-z0-9-]*\)\] Error.*/\1/p' build/signoff/make_signoff.log \
+	  | sort -u | tr '\n' ' ' | sed 's/ $$//'));"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks;"; \
+	$(MAKE) --no-print-directory own-checks-f1100 || failed="$$failed own-checks-f1100;"; \
+	$(MAKE) --no-print-directory own-checks-revc || failed="$$failed own-checks-revc;"; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$${failed%;}"; exit 1; fi; \
+	echo "make signoff: PASS, the ten configurations' sign-off runs and the three own-check sets"
 
 -include mk/model.mk
 -include mk/flow.mk

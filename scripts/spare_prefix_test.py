@@ -254,15 +254,26 @@ def main():
         shutil.rmtree(os.path.join(ROOT, args.out))
     test = Test(args)
     verdicts = []
-    for case in args.cases:
-        good, line = test.judge(case)
-        verdicts.append(good)
-        print(f"spare-prefix: {case}: {line}", flush=True)
+    # Each case's line, with the planted copy's own failure message, goes to the summary
+    # file. The console shows that line only for a case that did not behave, so that the
+    # planted copies' expected failure messages are not read as failures of the run.
+    summary = os.path.join(args.out, "summary.txt")
+    with open(os.path.join(ROOT, summary), "w") as file:
+        for case in args.cases:
+            good, line = test.judge(case)
+            verdicts.append(good)
+            file.write(f"spare-prefix: {case}: {line}\n")
+            file.flush()
+            if good:
+                print(f"spare-prefix: {case}: the original passes and the planted copy is caught", flush=True)
+            else:
+                print(f"spare-prefix: {case}: {line}", flush=True)
     failed = [case for case, good in zip(args.cases, verdicts) if not good]
     if failed:
-        print(f"spare-prefix: FAIL, {' '.join(failed)}")
+        print(f"spare-prefix: FAIL, {' '.join(failed)} (each case's line in {summary})")
         return 1
-    print("spare-prefix: PASS, every planted case failed and every original passed")
+    print(f"spare-prefix: PASS, every planted case failed and every original passed "
+          f"(the planted copies' failure lines in {summary})")
     return 0
 
 
