@@ -236,3 +236,62 @@ options (make does not pass -o to a set's sub-makes), in the sets' order:
 
 The top's layout picture (runs/fib_top_routed.png) was not drawn again: the two swaps keep
 each cell's footprint and wires.
+
+Clean build of 2026-12-29
+-------------------------
+
+One ``make signoff`` on a new machine, from an empty build folder, started at commit 65fdfb6
+at 16:44:20 UTC (default NUM_CORES=6; the call runs three targets side by side). Commit
+81f9e1c, made during the call, changes only what make signoff and the planted spare cases
+print; the own-check sets, which make reads when they start, ran with it. The call's own
+last lines are those of the Makefile read at its start.
+
+Stages and sign-off (the times are those of the call's log):
+
+- fib_bank: final 17:18, SIGNOFF PASS 17:47 (28 passed). Its synthesis netlist and final DEF,
+  and fib_dispatch's, have the SHA-256 sums of the release 2.1 run (Release 2.1 run), so the
+  base partitions and revision B's bank repeat the development build of 2026-12-28 exactly.
+- fib_bank_f1100 SIGNOFF PASS 18:16 (27), fib_bank_revb 18:43 (29), fib_dispatch 18:47 (27),
+  fib_dispatch_f1100 19:13 (26), fib_bank_revc 19:18 (28), fib_top_revb 20:05 (29), fib_top
+  20:05 (29), fib_top_f1100 20:26 (29), fib_top_revc 20:34 (29).
+- The grade's dispatch and both tops routed otherwise than in the development build, from the
+  same committed files. fib_top: global route +21.3 ps setup and +18.0 ps hold, as before;
+  detailed route +39.9 / +15.3 ps (before +38.8 / +15.9); the final stage's trim from
+  +1.2 / -5.1 ps by the same 2 swaps to +4.1 / -4.1 ps (estimated). Sign-off: fib_top +30.3
+  ps setup at SS (scan_in[3] to bank 1's scan_in[1]; before +37.2 ps at rsp_ready), +16.1 ps
+  hold at FF; fib_dispatch_f1100 +38.5 / +12.8 ps (before +54.8 / +9.5 ps); fib_top_f1100
+  +10.0 ps (output scan_out[3]) / +10.8 ps (before +19.5 / +13.6 ps). runs/signoff.csv holds
+  this call's records.
+
+Own checks:
+
+- make own-checks: failed on flat-timing and flat-timing-revb, every other check passing
+  (stack IR 0.757% VDD and 0.676% VSS; revision B 0.757% and 0.674%).
+- make flat-timing: FAIL at SS, setup -19.9 ps; TT +93.3 ps and FF +163.8 ps pass; hold
+  +24.8 / +13.2 / +3.7 ps; reference offset +4.0 / +0.2 / -4.0 ps. make flat-timing-revb:
+  FAIL at SS, -18.5 ps on the same path; TT +94.1 ps, FF +164.2 ps; reference offset +3.9 /
+  +0.0 / -4.1 ps. The path, shortened from build/flat/SS.rpt (times in ps)::
+
+    scan_in[3] (in)                      1098.3  (input external delay 500.0 after the reference register's 515.9)
+    wire511/Y (BUFx12f_ASAP7_75t_R)      1167.3  18.8 fF
+    u_bank1/hold4085/Y (BUFx2)           1265.2  97.9 ps, with the top's wire and the bank's
+    u_bank1/... 4 more buffers           1405.6  at u_bank1/u_queue.input_key[99]$_DFF_P_/SI
+    clock at that flop                   1434.1  (early), uncertainty 30.0, setup 18.3
+    slack                                 -19.9
+
+  The top's own sign-off run times the same path to the bank's pin at +30.3 ps, with the
+  net's transition at the pin 121 ps and the bank view's setup of scan_in[1] at -102.1 ps.
+  The development build gave this path +11.4 ps in flat timing.
+- make own-checks-f1100: flat-timing-f1100 PASS, setup +12.3 ps at SS (upd_key[26]), +110.7
+  at TT, +158.6 at FF; hold +17.6 / +13.3 / +6.6 ps; reference offset -1.2 / -1.6 / -2.9 ps.
+  Stack IR 0.744% VDD, 0.664% VSS. SLVT 8.35%, 13.87%, 6.15%. Spares: dispatch 726 in 33
+  clusters, farthest cell 18.3 um; top 792 in 36, 17.3 um.
+- make own-checks-revc: passed (bench-revc and bench-revc-netlist, flat-timing-revc with
+  setup +13.3 ps at SS, +111.3 at TT, +158.5 at FF and hold +17.6 / +13.3 / +6.6 ps,
+  scan-shift-bank-revc, stack-ir-revc 0.744% VDD and 0.664% VSS, revc-masks with 5 of 45
+  layers differing and 0 faults, revc-compare-path +347.9 ps on the grade's bank and +216.5
+  ps on revision C's).
+
+The call ended at 22:06:53 UTC after 19,358 s (5 h 22 min 38 s) with exit status 2, on the
+two flat timing misses alone. make handoff and make hold-buffers-top were not run on this
+build, and the layout pictures in runs/ were not drawn again from it.

@@ -108,19 +108,19 @@ fib_dispatch_f1100,bench_lookups_per_kcycle,817
 fib_dispatch_f1100,bench_one_bank_lookups_per_kcycle,500
 fib_dispatch_f1100,bench_replayed_lookups,16
 fib_dispatch_f1100,bench_unfenced_move_misses,0
-fib_dispatch_f1100,cell_area_um2,4117.1
+fib_dispatch_f1100,cell_area_um2,4118.56
 fib_dispatch_f1100,core_area_um2,7876.35
 fib_dispatch_f1100,die_area_um2,8401.3
 fib_dispatch_f1100,excepted_endpoints,4
 fib_dispatch_f1100,exceptions,4
-fib_dispatch_f1100,hold_slack_ns,0.009464
+fib_dispatch_f1100,hold_slack_ns,0.012811
 fib_dispatch_f1100,multicycles,19
 fib_dispatch_f1100,period_ns,0.909
-fib_dispatch_f1100,power_mw,5.5126
-fib_dispatch_f1100,setup_slack_ns,0.054831
+fib_dispatch_f1100,power_mw,5.50915
+fib_dispatch_f1100,setup_slack_ns,0.038493
 fib_dispatch_f1100,synth_cells,21403
 fib_dispatch_f1100,timed_endpoints,23622
-fib_dispatch_f1100,wire_length_um,231394
+fib_dispatch_f1100,wire_length_um,231382
 fib_top,bench_burst_lookups_per_kcycle,610
 fib_top,bench_burst_max_latency,45
 fib_top,bench_gap_first_held_offset,-1
@@ -134,14 +134,14 @@ fib_top,die_area_um2,74928.4
 fib_top,die_aspect_ratio,1.61404
 fib_top,excepted_endpoints,428
 fib_top,exceptions,8
-fib_top,hold_slack_ns,0.017237
+fib_top,hold_slack_ns,0.016141
 fib_top,max_delays_ns,1
 fib_top,period_ns,1
-fib_top,power_mw,194.703
-fib_top,setup_slack_ns,0.037169
+fib_top,power_mw,194.705
+fib_top,setup_slack_ns,0.030316
 fib_top,synth_cells,3798
 fib_top,timed_endpoints,7568
-fib_top,wire_length_um,69022.4
+fib_top,wire_length_um,69059.6
 fib_top_f1100,bench_burst_lookups_per_kcycle,610
 fib_top_f1100,bench_burst_max_latency,46
 fib_top_f1100,bench_gap_first_held_offset,-1
@@ -150,21 +150,21 @@ fib_top_f1100,bench_lookups_per_kcycle,817
 fib_top_f1100,bench_one_bank_lookups_per_kcycle,500
 fib_top_f1100,bench_replayed_lookups,16
 fib_top_f1100,bench_unfenced_move_misses,0
-fib_top_f1100,cell_area_um2,1130.82
+fib_top_f1100,cell_area_um2,1136.31
 fib_top_f1100,core_area_um2,73945.3
 fib_top_f1100,die_area_um2,75021.4
 fib_top_f1100,die_aspect_ratio,1.61604
 fib_top_f1100,excepted_endpoints,452
 fib_top_f1100,exceptions,10
-fib_top_f1100,hold_slack_ns,0.013638
+fib_top_f1100,hold_slack_ns,0.010774
 fib_top_f1100,max_delays_ns,0.909
 fib_top_f1100,multicycles,19
 fib_top_f1100,period_ns,0.909
-fib_top_f1100,power_mw,203.509
-fib_top_f1100,setup_slack_ns,0.019492
+fib_top_f1100,power_mw,203.534
+fib_top_f1100,setup_slack_ns,0.009972
 fib_top_f1100,synth_cells,4084
 fib_top_f1100,timed_endpoints,7562
-fib_top_f1100,wire_length_um,74545.9
+fib_top_f1100,wire_length_um,74496.2
 fib_top_revb,bench_burst_lookups_per_kcycle,610
 fib_top_revb,bench_burst_max_latency,46
 fib_top_revb,bench_gap_first_held_offset,-1
@@ -179,14 +179,14 @@ fib_top_revb,die_area_um2,74928.4
 fib_top_revb,die_aspect_ratio,1.61404
 fib_top_revb,excepted_endpoints,428
 fib_top_revb,exceptions,8
-fib_top_revb,hold_slack_ns,0.017237
+fib_top_revb,hold_slack_ns,0.016141
 fib_top_revb,max_delays_ns,1
 fib_top_revb,period_ns,1
-fib_top_revb,power_mw,194.736
-fib_top_revb,setup_slack_ns,0.037169
+fib_top_revb,power_mw,194.738
+fib_top_revb,setup_slack_ns,0.031119
 fib_top_revb,synth_cells,3798
 fib_top_revb,timed_endpoints,7568
-fib_top_revb,wire_length_um,69022.4
+fib_top_revb,wire_length_um,69059.6
 fib_top_revc,bench_burst_lookups_per_kcycle,610
 fib_top_revc,bench_burst_max_latency,46
 fib_top_revc,bench_gap_first_held_offset,-1
@@ -195,18 +195,18 @@ fib_top_revc,bench_lookups_per_kcycle,817
 fib_top_revc,bench_one_bank_lookups_per_kcycle,500
 fib_top_revc,bench_replayed_lookups,16
 fib_top_revc,bench_unfenced_move_misses,0
-fib_top_revc,cell_area_um2,1130.82
+fib_top_revc,cell_area_um2,1136.31
 fib_top_revc,core_area_um2,73945.3
 fib_top_revc,die_area_um2,75021.4
 fib_top_revc,die_aspect_ratio,1.61604
 fib_top_revc,excepted_endpoints,452
 fib_top_revc,exceptions,10
-fib_top_revc,hold_slack_ns,0.013638
+fib_top_revc,hold_slack_ns,0.010774
 fib_top_revc,max_delays_ns,0.909
 fib_top_revc,multicycles,19
 fib_top_revc,period_ns,0.909
-fib_top_revc,power_mw,203.512
-fib_top_revc,setup_slack_ns,0.019519
+fib_top_revc,power_mw,203.537
+fib_top_revc,setup_slack_ns,0.009998
 fib_top_revc,synth_cells,4084
 fib_top_revc,timed_endpoints,7562
-fib_top_revc,wire_length_um,74545.9
+fib_top_revc,wire_length_um,74496.2

@@ -13,11 +13,14 @@ specification is in doc/ (start at doc/index.rst).
 
 ## State
 
-Every configuration of both grades passes `signoff run --record` (SIGNOFF PASS), and every
-own check and hand-off passes, in a development build of main on this machine. main carries
-the port-ready repair (commit 2eb79c7): the request and update ports are not ready from the
-3rd core_clk edge after core_rst_n falls, one edge before the port logic behind them takes
-its reset (specification, Resets).
+One `make signoff` from an empty build folder on this machine (2026-12-29, started at commit
+65fdfb6; the own-check sets ran at 81f9e1c, whose changes touch only their output) built every
+configuration of both grades, and each passes `signoff run --record` (SIGNOFF PASS). The call
+fails: flat timing of the 1.0 GHz top misses setup at SS on scan_in[3] into bank 1, by 19.9 ps
+in the base and 18.5 ps in revision B (Open items and known weaknesses). main carries the port-ready
+repair (commit 2eb79c7): the request and update ports are not ready from the 3rd core_clk
+edge after core_rst_n falls, one edge before the port logic behind them takes its reset
+(specification, Resets).
 
 The current release is release 2.1, built from commit 8895b38. Its RTL does not carry the
 port-ready repair, so its request and update ports can take a transfer at the 4th core_clk
@@ -39,16 +42,21 @@ Release 3.0, with the grade's spare cells and revision C, is in development.
 
 ## Targets and measured results
 
-Every figure comes from the development build of 2026-12-28 on this machine, begun from an
-empty build folder at commit ad48c4b, which built and signed off the partitions. The tops,
-revision C's bank and their sign-off runs were finished at commit 34f7338, and the final stage
-of both tops ran again at commit b9ba237, whose top clock balance trims the top's register
-tree (runs/reset_ready.rst lists each run). fib_top and fib_top_revb were signed off on that
-final stage. Its rerun of the grade's top gave the same database, netlist and parasitics, so
-fib_top_f1100 and fib_top_revc keep their sign-off runs of the same build. The figures are
-read from the sign-off reports (build/signoff/NAME/report.json, with their recorded figures in
-runs/signoff.csv), from make own-checks, own-checks-f1100, own-checks-revc and handoff, and
-from the flow's logs and reports where the run column names them.
+Every figure comes from one `make signoff` call on this machine, from an empty build folder,
+started at commit 65fdfb6 at 16:44 UTC on 2026-12-29 (six threads a stage, three targets side
+by side). The own-check sets of that call ran at commit 81f9e1c, which changes only what the
+planted spare cases print. The figures are read from the sign-off reports
+(build/signoff/NAME/report.json, with their recorded figures in runs/signoff.csv), from the
+own-check sets of the same call and from the flow's logs and reports where the run column
+names them. make handoff and make hold-buffers-top are outside make signoff and were not run
+on this build.
+
+The base bank, base dispatch and revision B bank of this build have the same netlists and
+parasitics as the development build of 2026-12-28 (the bank's synthesis netlist and final DEF
+have release 2.1's SHA-256 sums), and their figures are unchanged. The grade's dispatch, both
+tops and so every top configuration differ: the development build, also from an empty folder
+at six threads, gave other detailed routes of these levels (the git history of
+runs/signoff.csv holds its figures).
 
 Timing is at the sign-off corners with 5% derates. Paths through the SRAM rest on its
 typical-only view, derated by 10%, and are estimates. Each level is timed by its own run, the
@@ -59,34 +67,34 @@ period of 909 ps (specification, 1.1 GHz grade).
 
 | target | specification | 1.0 GHz, base | 1.0 GHz, revision B | 1.1 GHz grade | 1.1 GHz, revision C | run |
 |---|---|---|---|---|---|---|
-| setup at SS, func | no negative slack (Sign-off targets) | bank +133.0 ps, dispatch +48.6 ps, top +37.2 ps (rsp_ready); flat +11.4 ps (scan_in[3] into bank 1) | bank +138.4 ps, top +37.2 ps; flat +12.0 ps | bank +103.2 ps, dispatch +54.8 ps, top +19.5 ps (scan_out[7]); flat +20.5 ps (upd_key[66]) | bank +103.2 ps, top +19.5 ps; flat +22.1 ps | sign-off runs; make flat-timing, flat-timing-revb, flat-timing-f1100, flat-timing-revc |
-| setup at TT, flat | no negative slack (Sign-off targets) | +122.6 ps | +123.5 ps | +117.4 ps | +115.9 ps | flat timing |
-| hold, every corner | no negative slack (Sign-off targets) | worst at FF: bank +3.7 ps, dispatch +10.4 ps, top +17.2 ps; flat +3.7 ps (inside a bank) | bank +3.7 ps, top +17.2 ps; flat +3.7 ps | bank +6.6 ps, dispatch +9.5 ps, top +13.6 ps; flat +6.6 ps (inside a bank) | bank +6.6 ps, top +13.6 ps; flat +6.6 ps | sign-off runs; flat timing |
-| shift mode | no negative slack (Clocks and modes) | setup at SS: bank +6.65 ns, dispatch +6.57 ns, top +0.41 ns; hold as in func | bank +6.66 ns, top +0.41 ns | bank +6.67 ns, dispatch +6.66 ns, top +0.35 ns | bank +6.67 ns, top +0.35 ns | sign-off runs |
-| partition internal latency | 300 +/- 15 ps at SS, skew under 40 ps (Clocking) | bank 299.1 ps, skew 30.2 ps; dispatch 298.2 ps, skew 22.8 ps | bank 299.3 ps, skew 30.3 ps | bank 298.6 ps, skew 29.3 ps; dispatch 302.0 ps, skew 28.4 ps | bank 298.6 ps, skew 29.2 ps | sign-off runs (clock_latency_ns, clock_skew_ns) |
-| top's own register skew, routed | within the 30 ps share of the trunk and the top's registers (Clocking) | 14.1 ps at SS, 23.1 ps at FF | the base top's tree | 16.4 ps at SS, 16.7 ps at FF | the grade top's tree | build/fib_top/logs/final.log, build/fib_top_f1100/logs/final.log |
-| port budget reference | the top's and the flat run's within 5 ps (Clocking) | +4.0 ps (SS), +0.1 (TT), -4.0 (FF) | +3.9 ps (SS), -0.0 (TT), -4.1 (FF) | -1.5 ps (SS), -1.4 (TT), -2.7 (FF) | -1.5 ps (SS), -1.4 (TT), -2.7 (FF) | flat timing |
+| setup at SS, func | no negative slack (Sign-off targets) | bank +133.0 ps, dispatch +48.6 ps, top +30.3 ps (scan_in[3] to bank 1's scan_in[1]); **flat -19.9 ps, a miss** (scan_in[3] to u_bank1/u_queue.input_key[99] SI) | bank +138.4 ps, top +31.1 ps; **flat -18.5 ps, a miss** (the same path) | bank +103.2 ps, dispatch +38.5 ps, top +10.0 ps (scan_out[3]); flat +12.3 ps (upd_key[26]) | bank +103.2 ps, top +10.0 ps; flat +13.3 ps | sign-off runs; make flat-timing, flat-timing-revb, flat-timing-f1100, flat-timing-revc |
+| setup at TT, flat | no negative slack (Sign-off targets) | +93.3 ps | +94.1 ps | +110.7 ps | +111.3 ps | flat timing |
+| hold, every corner | no negative slack (Sign-off targets) | worst at FF: bank +3.7 ps, dispatch +10.4 ps, top +16.1 ps; flat +3.7 ps (inside a bank) | bank +3.7 ps, top +16.1 ps; flat +3.7 ps | bank +6.6 ps, dispatch +12.8 ps, top +10.8 ps; flat +6.6 ps (inside a bank) | bank +6.6 ps, top +10.8 ps; flat +6.6 ps | sign-off runs; flat timing |
+| shift mode | no negative slack (Clocks and modes) | setup at SS: bank +6.65 ns, dispatch +6.57 ns, top +0.41 ns; hold as in func | bank +6.66 ns, top +0.41 ns | bank +6.67 ns, dispatch +6.63 ns, top +0.33 ns | bank +6.67 ns, top +0.33 ns | sign-off runs |
+| partition internal latency | 300 +/- 15 ps at SS, skew under 40 ps (Clocking) | bank 299.1 ps, skew 30.2 ps; dispatch 298.2 ps, skew 22.8 ps | bank 299.3 ps, skew 30.3 ps | bank 298.6 ps, skew 29.3 ps; dispatch 297.5 ps, skew 26.1 ps | bank 298.6 ps, skew 29.2 ps | sign-off runs (clock_latency_ns, clock_skew_ns) |
+| top's own register skew, routed | within the 30 ps share of the trunk and the top's registers (Clocking) | 13.8 ps at SS, 22.9 ps at FF | the base top's tree | 18.5 ps at SS, 18.4 ps at FF | the grade top's tree | build/fib_top/logs/final.log, build/fib_top_f1100/logs/final.log |
+| port budget reference | the top's and the flat run's within 5 ps (Clocking) | +4.0 ps (SS), +0.2 (TT), -4.0 (FF) | +3.9 ps (SS), +0.0 (TT), -4.1 (FF) | -1.2 ps (SS), -1.6 (TT), -2.9 (FF) | -1.2 ps (SS), -1.6 (TT), -2.9 (FF) | flat timing |
 | SRAM clocks | 0 to 100 ps before their input flops (Clocking) | 18.7 to 59.3 ps early at SS and FF | the base bank's tree, frozen | 9.3 to 69.3 ps early at SS and FF | the grade bank's tree, frozen | build/fib_bank/reports/final_clock.rpt, build/fib_bank_f1100/reports/final_clock.rpt |
-| clock insertion, flat | at most 595 ps (Clocking) | 491.4 ps (SS), 383.9 (TT), 326.6 (FF) | 491.4 ps (SS), 383.9 (TT), 326.6 (FF) | 505.2 ps (SS), 394.0 (TT), 334.5 (FF) | 505.2 ps (SS), 394.0 (TT), 334.5 (FF) | flat timing |
-| clock skew, flat | at most 100 ps (Clocking) | 31.1 ps (SS), 31.2 (TT), 34.8 (FF) | 31.3 ps (SS), 31.6 (TT), 35.1 (FF) | 35.6 ps (SS), 26.9 (TT), 29.2 (FF) | 35.6 ps (SS), 26.9 (TT), 29.2 (FF) | flat timing |
+| clock insertion, flat | at most 595 ps (Clocking) | 491.3 ps (SS), 383.7 (TT), 326.4 (FF) | 491.2 ps (SS), 383.7 (TT), 326.4 (FF) | 486.0 ps (SS), 378.1 (TT), 321.3 (FF) | 486.0 ps (SS), 378.1 (TT), 321.3 (FF) | flat timing |
+| clock skew, flat | at most 100 ps (Clocking) | 31.1 ps (SS), 31.2 (TT), 34.7 (FF) | 31.2 ps (SS), 31.6 (TT), 35.1 (FF) | 31.0 ps (SS), 25.1 (TT), 27.8 (FF) | 31.0 ps (SS), 25.1 (TT), 27.8 (FF) | flat timing |
 | SRAM input hold | no negative slack (Clocking) | +8.6 ps at FF, +59.5 at SS | +12.2 ps at FF, +67.1 at SS | +13.0 ps at FF, +75.6 at SS | +12.9 ps at FF, +75.6 at SS | flat timing |
-| port budgets | req 400, rsp 450, upd 550 ps, ring 5 ns (interface, Top ports) | met in the top's run and in flat timing; hold from the input ports +16.8 ps at FF, flat | met; input hold +16.3 ps at FF, flat | met in the top's run (update inputs +27.3 ps at SS) and in flat timing (input hold +14.5 ps at FF); scan inputs under their func-mode multicycle | met; input hold +13.9 ps at FF, flat | sign-off run of the top; flat timing |
-| top views against flat timing | setup and hold within 0.01 ps, clock-to-output within each output's tolerance, insertion within 0.01 ps (Top timing views) | setup 0.002 ps, hold 0.000 ps, insertion 0.000 ps; late clock-to-output 12.3 ps (SS) to 12.8 ps (FF) at scan_out[2] (tolerance 20.15 ps), early 0.41 ps at most; 414 ports at SS, TT and FF | the same figures | setup 0.003 ps, hold 0.000 ps, insertion 0.000 ps; late clock-to-output 1.53 ps (SS) to 1.33 ps (FF) at rsp_next_hop[22], early 1.04 ps at most; 414 ports at SS, TT and FF | the same figures | make handoff (build/handoff_work/views_REVISION) |
+| port budgets | req 400, rsp 450, upd 550 ps, ring 5 ns (interface, Top ports) | met in the top's run; in flat timing met but for scan_in[3] (setup above); hold from the input ports +16.9 ps at FF, flat | met in the top's run, flat as the base; input hold +16.0 ps at FF, flat | met in the top's run (update inputs +18.8 ps at SS) and in flat timing (input hold +17.7 ps at FF); scan inputs under their func-mode multicycle | met; input hold +17.9 ps at FF, flat | sign-off run of the top; flat timing |
+| top views against flat timing | setup and hold within 0.01 ps, clock-to-output within each output's tolerance, insertion within 0.01 ps (Top timing views) | not run on this build (make handoff is outside make signoff) | not run | not run | not run | make handoff (build/handoff_work/views_REVISION) |
 | throughput | at least 500 lookups per 1,000 cycles (Throughput) | 817 | 817 | 817 | 817 | bench test=workload, in each top's sign-off |
 | latency without conflicts | at most 18 cycles (Pipeline and latency) | 13 | 13 | 13 | 13 | bench test=workload |
 | latency under an update stream | at most 169 cycles (Worst-case latency under updates) | 45 | 46 | 46 | 46 | bench test=update_burst |
 | moves without a fence | revision B: every lookup of a present key hits (Gap cycle and revision B) | not allowed (software fences moves) | 0 misses | 0 misses | 0 misses | bench test=move_unfenced |
 | ECO size | at most 400 cells added or moved per bank (Gap cycle and revision B); revision C in the metal masks alone (Spare cells and revision C) | | 137 added, 0 moved, 0 resized, 41 removed, no flop | | 8 spares taken on 32 changed nets; no cell added, removed, moved or resized; 209 nets rewired, 0 router violations; masks M1, V1, M2, V2 and M3 differ, only inside the banks | sign-off of fib_bank_revb (goals, frozen), build/fib_bank_revb/logs/eco.log; fib_bank_revc (frozen), its ECO logs, make revc-masks |
 | revision C's word check | reserved bits 31:27 make a word bad (Revision C) | | | | bench-revc and bench-revc-netlist pass (parity_cases, reserved_bits, clean_words); compare cycle +216.5 ps at SS (+347.9 ps in the grade's bank) | make bench-revc, bench-revc-netlist, revc-compare-path |
-| spare cells | every cell within 20 um of a complete cluster (Spare cells) | | | bank 682 in 31 clusters (2.87%), farthest cell 17.7 um; dispatch 726 in 33 (2.34%), 18.1 um; top 792 in 36, 17.0 um | the grade bank's spares, 8 of them taken | make spare-cells-bank-f1100, spare-cells-dispatch-f1100, spare-cells-top-f1100 |
+| spare cells | every cell within 20 um of a complete cluster (Spare cells) | | | bank 682 in 31 clusters (2.87%), farthest cell 17.7 um; dispatch 726 in 33 (2.34%), 18.3 um; top 792 in 36, 17.3 um | the grade bank's spares, 8 of them taken | make spare-cells-bank-f1100, spare-cells-dispatch-f1100, spare-cells-top-f1100 |
 | equivalence | final netlist equal to the RTL (Sign-off targets) | every level (equiv, rtl), with scan_en at 0 | bank equal to the patched RTL and its resynthesized netlist | every level, to the grade's RTL | bank equal to revision C's RTL and its resynthesized netlist | sign-off runs |
-| SLVT share | at most 25% per level (Threshold voltage) | bank 8.66%, dispatch 14.12%, top 5.38% | bank 8.95% | bank 8.35%, dispatch 13.88%, top 6.34% | not run (the grade bank's cells) | scripts/vt_share.py on the final netlists |
+| SLVT share | at most 25% per level (Threshold voltage) | bank 8.66%, dispatch 14.12%, top 5.42% | bank 8.95% | bank 8.35%, dispatch 13.87%, top 6.15% | not run (the grade bank's cells) | scripts/vt_share.py on the final netlists |
 | utilization, routed | bank 53%, dispatch 52% (Frozen outlines), without spares (Spare cells) | bank 53.5%, dispatch 52.9% | bank 53.6% | bank 53.9%, dispatch 51.9% | not run (the grade bank's placement) | scripts/check_floorplan.py |
 | die area | bank 13,620, dispatch 8,480, top 75,300 um2 at most (Frozen outlines); the grade's partitions follow their cell area (Floorplan at 909 ps) | bank 143.100 x 94.776 um (13,562.4 um2), dispatch 41.364 x 201.528 um (8,336.0 um2), top 74,928.4 um2 | the same outlines | bank 13,562.4 um2, dispatch 41.688 x 201.528 um (8,401.3 um2), top 75,021.4 um2 | the grade's outlines | sign-off runs (goals) |
 | top outline | aspect 1.55 to 1.65, channels at most 12 um (Frozen outlines) | 347.760 x 215.460 um, 1.614:1; widest channel 11.976 um | the same | 348.192 x 215.460 um, 1.616:1; widest channel 11.976 um | the same | sign-off runs; scripts/check_floorplan.py |
-| static IR drop, per level | 2% at the top, 1% in each partition (Power) | bank 0.56% VDD and 0.57% VSS, dispatch 0.19% and 0.22%, top 1.54% and 1.51% | bank 0.56% and 0.57%, top 1.54% and 1.51% | bank 0.63% and 0.59%, dispatch 0.31% and 0.24%, top 1.58% and 1.56% | bank 0.63% and 0.59%, top 1.58% and 1.56% | sign-off runs |
+| static IR drop, per level | 2% at the top, 1% in each partition (Power) | bank 0.56% VDD and 0.57% VSS, dispatch 0.19% and 0.22%, top 1.54% and 1.51% | bank 0.56% and 0.57%, top 1.54% and 1.51% | bank 0.63% and 0.59%, dispatch 0.30% and 0.24%, top 1.58% and 1.56% | bank 0.63% and 0.59%, top 1.58% and 1.56% | sign-off runs |
 | static IR drop, whole stack | 3% per rail (Power) | 0.757% VDD (top's grid 0.79 mV, bank's 4.51 mV), 0.676% VSS | 0.757% VDD, 0.674% VSS | 0.744% VDD, 0.664% VSS | 0.744% VDD, 0.664% VSS | make stack-ir, stack-ir-revb, stack-ir-f1100, stack-ir-revc |
-| power (workload) | SRAMs at 6 mW (Power) | bank 47.08 mW each, dispatch 5.05 mW, top 194.70 mW with its partitions | bank 47.09 mW, top 194.74 mW | bank 48.78 mW each, dispatch 5.51 mW, top 203.51 mW | bank 48.78 mW, top 203.51 mW | sign-off runs |
+| power (workload) | SRAMs at 6 mW (Power) | bank 47.08 mW each, dispatch 5.05 mW, top 194.71 mW with its partitions | bank 47.09 mW, top 194.74 mW | bank 48.78 mW each, dispatch 5.51 mW, top 203.53 mW | bank 48.78 mW, top 203.54 mW | sign-off runs |
 | DRC, LVS | clean (Sign-off targets) | clean at every level, 0 router violations (LVS traces metal to cell pins, as the kit has no deck) | clean | clean | clean | sign-off runs |
 | scan | chains on every level, one clock each (Scan) | 12 chains, 26,562 flops, every chain shifts in simulation | the bank's 2 chains shift | 12 chains, 26,570 flops, every chain shifts; spare flops on no chain | the bank's 2 chains shift | make scan-shift, scan-shift-bank-revb, scan-shift-top-f1100, scan-shift-bank-revc |
 | reset | no control output unknown after reset (Sign-off targets) | passes on the RTL and the final netlists, in both reset orders | not run (revision B adds no flop and no reset) | passes on the grade's RTL and final netlists | not run (revision C adds no flop) | make reset-sim, reset-sim-netlist, reset-sim-f1100, reset-sim-netlist-f1100 |
@@ -102,12 +110,12 @@ Cells per level, sign-off's count (no taps, fill, decap or macros; spares includ
 | fib_bank_f1100 | 11,618 | 16,723 | 682 |
 | fib_bank_revc | 11,715 (revision C's RTL, synthesized for the equivalence check) | the grade bank's 16,723 | the grade bank's 682 |
 | fib_dispatch | 21,641 | 26,417 | |
-| fib_dispatch_f1100 | 21,403 | 26,098 | 726 |
+| fib_dispatch_f1100 | 21,403 | 26,118 | 726 |
 | fib_top (own cells) | 3,798 | 6,823 | |
-| fib_top_f1100 (own cells) | 4,084 | 8,407 | 792 |
+| fib_top_f1100 (own cells) | 4,084 | 8,444 | 792 |
 
 The whole engine has 95,888 routed cells in the 1.0 GHz base (4 x 15,662 + 26,417 + 6,823)
-and 101,397 in the grade (4 x 16,723 + 26,098 + 8,407), of which 4,246 are spares.
+and 101,454 in the grade (4 x 16,723 + 26,118 + 8,444), of which 4,246 are spares.
 Utilization is standard-cell area, taps and the clock tree included, over the core less the
 SRAMs (scripts/check_floorplan.py on build/LEVEL/final.odb). Sign-off's utilisation_pct counts
 differently (the bank's SRAMs among the cells) and is not the specification's figure.
@@ -200,14 +208,15 @@ placement it keeps).
 
 The whole flow and sign-off are outside CI. The release 2.1 run, eight configurations with
 their own checks at six threads a stage and three targets side by side, took 4 h 2 min on this
-machine; `make signoff` of the ten configurations has not been timed in one call.
+machine; `make signoff` of the ten configurations with their own checks took 5 h 22 min
+(19,358 s) from an empty build folder on 2026-12-29 (State).
 
 | target | does |
 |---|---|
 | `make build/LEVEL/final.gds` | synthesis, floorplan, placement, scan, clock tree, repair, routing, fill, GDS of a level; the top waits for the partitions' final views |
 | `make build/fib_bank_revb/final.gds` | revision B of the bank: patched RTL synthesized, the changed register cones found and copied into the routed base bank, ECO routing, GDS |
 | `make build/fib_bank_revc/final.gds` | revision C of the bank: the edit mapped onto the grade bank's spares, metal-only routing, GDS |
-| `make signoff` | every level of both grades and all revisions to GDS, `signoff run --record` on each of the ten configurations into build/signoff/NAME, then `make own-checks`, `make own-checks-f1100` and `make own-checks-revc`; it fails when any of them fails |
+| `make signoff` | every level of both grades and all revisions to GDS, `signoff run --record` on each of the ten configurations into build/signoff/NAME, then `make own-checks`, `make own-checks-f1100` and `make own-checks-revc`; it fails when any of them fails, and its last line names each part that failed (the sign-off targets that make did not remake, read from make's own error lines in build/signoff/make_signoff.log, and each failed own-check set, whose own last line names its checks) |
 | `make own-checks` | the project's own checks of the 1.0 GHz grade: floorplan and utilization on the routed databases, SLVT share, scan shift simulation of every chain, four-state reset simulation, flat timing and the stack IR analysis of each revision |
 | `make own-checks-f1100` | the grade's own checks: those of `make own-checks`, scan-in reach, the spare cells of each level and the planted cases that the spare checks must fail |
 | `make own-checks-revc` | revision C's bench on RTL and netlists, flat timing, scan shift of its bank, stack IR, the mask change list and the compare cycle |
@@ -251,20 +260,30 @@ machine; `make signoff` of the ten configurations has not been timed in one call
 
 ## Open items and known weaknesses
 
-- No release run has been made with the port-ready repair. The figures above come from one
-  development build made in parts (State, Targets and measured results), not from one `make
-  signoff` call on a clean clone, and `--release` has not been run on them.
-- The base top's flat reference offset stands about 1 ps inside the 5 ps limit at SS and at
-  FF (revision B 0.9 ps at FF). The top's final stage trims its register tree toward flat
-  timing's reference (flow/fib_top/clock_balance.tcl), but a flavour step on the routed tree
-  moves SS 2 to 4 times as much as FF, so the trim cannot bring both corners nearer the
-  partitions' mean. That needs a tree whose ratio of SS to FF delay is nearer the
+- **Miss: flat timing of the 1.0 GHz top at SS.** make flat-timing gives -19.9 ps of setup at
+  SS (base) and make flat-timing-revb -18.5 ps, both on scan_in[3] through the top's buffer
+  wire511 into bank 1's scan_in[1] pin and its hold buffers to u_queue.input_key[99]'s SI pin.
+  TT and FF pass, and so does every other flat figure (Targets and measured results). make
+  signoff fails on these two checks, with every sign-off run passing. The top's own sign-off
+  run, which times the bank by its Liberty view, gives the same path +30.3 ps: the top's net
+  from wire511 (18.8 fF) reaches the bank pin with a 121 ps transition, and the bank view's
+  setup for that pin, at that transition, is 50 ps looser than flat timing through the bank's
+  clock tree, wires and hold buffers. The development build of 2026-12-28, from an empty folder at six threads
+  as well, routed the top otherwise (detailed route +38.8 ps against +39.9 ps here, global
+  route equal) and gave this path +11.4 ps in flat timing. So the top's detailed route does
+  not repeat from one clean build to the next, and the base top's scan_in paths have no margin
+  for it. Not tried here: a repeater on such top wires, as the grade's max_wire_length rule
+  gives its top, or the grade's func-mode multicycle from scan_in with its proof carried to
+  the base constraints; either needs new base top layouts and their sign-off.
+- No release run has been made with the port-ready repair, and `--release` has not been run.
+- The base top's flat reference offset stands 1 ps inside the 5 ps limit at SS and at FF
+  (+4.0 / -4.0 ps; revision B +3.9 / -4.1 ps). The top's final stage trims its register tree
+  toward flat timing's reference (flow/fib_top/clock_balance.tcl), but a flavour step on the
+  routed tree moves SS 2 to 4 times as much as FF, so the trim cannot bring both corners
+  nearer the partitions' mean. That needs a tree whose ratio of SS to FF delay is nearer the
   partitions'. The trim's gap between the views' projection and flat timing (3.3 ps at SS,
-  1.5 ps at FF) is a constant read from this build's flat runs, and a new partition layout
-  needs it read again.
-- flow/fib_top/clock_balance.tcl changed in its comments after the layouts were built at
-  b9ba237, so a development build's next make runs both tops' final stages again (the stamps
-  follow content).
+  1.5 ps at FF) is a constant read from the development build's flat runs, and a new
+  partition layout needs it read again.
 - CI takes about 90 minutes on this machine (5,432 s in its run of 2026-12-28),
   against the 20 minutes aimed at. Its steps have not been timed one by one.
 - CI judges the grade's bank and dispatch early on their stitch-stage databases, since the
