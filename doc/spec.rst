@@ -652,6 +652,8 @@ Flops are plain DFFs in the RTL, and the flow replaces them with scan flops and 
 
 The RTL ties every partition's scan_out and the top's scan_out[11:10] to zero, and the flow connects them to the stitched chains.
 
+In func mode scan_en is held low, so no scan flop samples SI, but the kit's scan flops check SI at every clock edge. The top's constraints therefore give the paths from the scan_in ports a multicycle of 10 for setup and 9 for hold in func mode, with the proof that the 1.1 GHz grade gives it (1.1 GHz grade, Closing the flat timing): the equivalence check of each configuration with scan_en low, and the own checks scan-in-reach and scan-in-reach-revb, which trace each scan_in bit in the final netlists to buffers and one SI pin. The ports keep their 500 ps budget and their hold at the launch edge, and shift mode times the same paths at 10 ns. Flat timing reads the top's constraints, so the exception holds there too. A partition's own constraints time its scan_in in one cycle against its own budget. The top's repair also puts a repeater on every top wire longer than 60 um, so that no partition pin is reached by a long unbuffered wire, whose slow edge the partition's view times more loosely than flat timing does.
+
 Throughput
 ----------
 
@@ -1065,7 +1067,7 @@ The bank meets the gate by reuse, because its routed database already carries th
 Closing the flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-In func mode scan_en is held low, so no scan flop samples SI, but the kit's scan flops check SI at every clock edge. The paths from the scan_in ports therefore take a multicycle of 10 for setup and 9 for hold in func mode, in the grade's constraints of all three levels. Two facts carry the exception. The equivalence check of each configuration, run with scan_en low, finds that no register's next state depends on scan_in, and the grade's own check scan-in-reach-f1100 finds that each scan_in bit reaches only buffers and one SI pin. The ports keep their 500 ps budget and their hold at the launch edge, shift mode times the same paths at 10 ns, and the scan outputs stay timed in func mode. A false path is not used, because it would take the ports out of sign-off's port check. Release 1.1's constraints are unchanged.
+In func mode scan_en is held low, so no scan flop samples SI, but the kit's scan flops check SI at every clock edge. The paths from the scan_in ports therefore take a multicycle of 10 for setup and 9 for hold in func mode, in the grade's constraints of all three levels. Two facts carry the exception. The equivalence check of each configuration, run with scan_en low, finds that no register's next state depends on scan_in, and the grade's own check scan-in-reach-f1100 finds that each scan_in bit reaches only buffers and one SI pin. The ports keep their 500 ps budget and their hold at the launch edge, shift mode times the same paths at 10 ns, and the scan outputs stay timed in func mode. A false path is not used, because it would take the ports out of sign-off's port check. The 1.0 GHz tops carry the same multicycle in their own constraints (Scan); the 1.0 GHz partitions' constraints do not.
 
 Flat timing counts the port budgets from the register nearest the mean arrival of every register, and the top's own sign-off from the register nearest the mean of its own. A port path launches at the reference register's late arrival for setup and its early arrival for hold, with no pessimism removal for the tree it shares with its capture register, so the two differ by the spread of the chosen register as well as by the offset of the means. In the release 2.0 top this put the update inputs 10.4 ps worse at SS and the request inputs' hold 2.6 ps worse at FF in flat timing (run records, Closing the grade's flat timing). The grade's top is therefore held to margins on its request, result-ready and update inputs in its own timing, which are these gaps plus the 5 ps by which the reference may move:
 

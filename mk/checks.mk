@@ -1,10 +1,11 @@
 # The project's own checks on the final databases. Each runs to its end and the summary
 # names every one that failed.
 OWN_CHECKS := floorplan-bank floorplan-dispatch floorplan-top slvt-bank slvt-dispatch slvt-top \
-  scan-shift reset-sim reset-sim-netlist flat-timing \
-  floorplan-bank-revb slvt-bank-revb scan-shift-bank-revb flat-timing-revb stack-ir stack-ir-revb
+  scan-shift reset-sim reset-sim-netlist scan-in-reach flat-timing \
+  floorplan-bank-revb slvt-bank-revb scan-shift-bank-revb scan-in-reach-revb flat-timing-revb stack-ir stack-ir-revb
 
 .PHONY: own-checks signoff-bank signoff-dispatch signoff-top floorplan-bank-revb slvt-bank-revb \
+  scan-in-reach scan-in-reach-revb \
   $(foreach level,bank dispatch top,floorplan-$(level) slvt-$(level))
 
 $(foreach level,bank dispatch top,$(eval floorplan-$(level): build/fib_$(level)/final.odb ; \
@@ -19,6 +20,16 @@ floorplan-bank-revb: build/fib_bank_revb/final.odb
 
 slvt-bank-revb: build/fib_bank_revb/final.odb
 	$(PYTHON) scripts/vt_share.py build/fib_bank_revb/final.v --max-pct 25
+
+# The scan_in multicycle of the top's func mode holds only while each scan_in bit reaches
+# buffers and one scan input, in the base and in revision B, whose top is the base top's layout
+scan-in-reach: build/fib_top/final.odb build/fib_bank/final.odb build/fib_dispatch/final.odb
+	$(PYTHON) scripts/scan_in_reach.py --top fib_top=build/fib_top/final.v --partition fib_bank=build/fib_bank/final.v \
+	  --partition fib_dispatch=build/fib_dispatch/final.v
+
+scan-in-reach-revb: build/fib_top/final.odb build/fib_bank_revb/final.odb build/fib_dispatch/final.odb
+	$(PYTHON) scripts/scan_in_reach.py --top fib_top=build/fib_top/final.v --partition fib_bank=build/fib_bank_revb/final.v \
+	  --partition fib_dispatch=build/fib_dispatch/final.v
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \

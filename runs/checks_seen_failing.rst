@@ -97,6 +97,9 @@ scratch copy that is not committed. What was changed and what the check printed:
    * - scan input reach (scripts/scan_in_reach.py, make scan-in-reach-f1100)
      - the D pin of the dispatch's upd_key_q[5] moved onto the net of its scan_in buffer, in a copy of the release 2.0 run's dispatch netlist
      - ``scan_in[8]: FAIL, D of u_dispatch/upd_key_q[5]$_DFF_P_ (SDFHx1_ASAP7_75t_L)``; ``scan-in-reach: FAIL, 1 of 12 bits``; the pytest cases also fail a bit that reaches a logic gate, one that reaches two SI pins and a missing netlist
+   * - scan input reach of the 1.0 GHz top (make scan-in-reach, scan-in-reach-revb)
+     - the D pin of the top's u_counter_block.conflict_count[0] moved onto scan_in[3], in a copy of the base top's final netlist from the clean build of 2026-12-29, with that build's bank and dispatch netlists
+     - ``scan_in[3]: FAIL, D of u_counter_block.conflict_count[0]$_SDFF_PN0_ (SDFHx1_ASAP7_75t_L); reached 6 buffers, u_bank1/scan_in[1], SI of u_bank1/u_queue.input_key[99]$_DFF_P_``; ``scan-in-reach: FAIL, 1 of 12 bits``, exit status 1
    * - CI's function checks of the patched configurations (make bench-patched)
      - the grade's patch as it stood before the port-ready mend (eco/f1100/rtl.patch of commit 109b9da) on the mended rtl/
      - ``1 out of 3 hunks FAILED``; ``f1100-rtl: eco/f1100/rtl.patch does not apply after eco/revb/rtl.patch``; make stops with exit status 2

@@ -87,6 +87,17 @@ set_port_budget $core_outside $budget \
   [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
     scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 
+# In func mode scan_en is low, so no scan flop samples SI, but the kit's scan flops check SI
+# at every clock edge. A scan input changes only between shift edges, 10 ns apart, and the
+# equivalence check with scan_en low shows that no register's next state depends on it, so
+# its paths get ten cycles for setup, with hold kept at the launch edge. The ports keep their
+# budget. scripts/scan_in_reach.py checks that each bit reaches only buffers and one SI pin
+# (own checks scan-in-reach and scan-in-reach-revb).
+if {$mode eq "func"} {
+  set_multicycle_path 10 -setup -from [get_ports {scan_in[*]}]
+  set_multicycle_path 9 -hold -from [get_ports {scan_in[*]}]
+}
+
 # the flow leaves scan_en free, so shift paths get hold repair with the functional clocks
 if {$mode eq "flow"} {
   set_port_budget $core_outside 500 [get_ports scan_en] {}

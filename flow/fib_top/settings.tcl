@@ -26,6 +26,11 @@ set macro_orients {R0 MX MY R180}
 # repair: the inputs' hold paths need more buffers than the resizer's default share
 set hold_buffer_percent 60
 
+# A long top wire reaches a partition pin with a slow edge, and the partition's view reads
+# its setup looser at that edge than flat timing through the partition does. Repair puts a
+# repeater on every top wire longer than 60 um, as in the grade's top.
+set max_wire_length 60
+
 # routing
 set max_routing_layer M7
 
