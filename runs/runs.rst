@@ -842,6 +842,26 @@ something are listed after the table.
      - 0
      - 7,607
      - 1,051.7
+   * - 1.0 GHz top, scan_in multicycle alone (scratch worktree, 2026-12-30)
+     - fib_top
+     - final, flat timing
+     - +42.9 (flat)
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 6,823
+     - 961.2
+   * - 1.0 GHz top, scan_in multicycle and repeaters (commit 17006d4)
+     - fib_top
+     - GDS, sign-off
+     - +25.8
+     - 0
+     - +17.0
+     - 0
+     - 0
+     - 7,082
+     - 992.5
 
 Records
 -------
@@ -867,6 +887,9 @@ Records
   classes (scripts/port_gap.tcl), not over every path. A3's DRC count was not kept, and D2's
 global and detailed routing logs were overwritten by a later rerun of the same stages that
 was stopped in detailed routing; D2's sign-off passed its routing and drc checks.
+- closure_runs.rst, Scan inputs of the 1.0 GHz top: the func-mode scan_in multicycle and the
+  repeater rule on the 1.0 GHz tops, with and without the repeaters. The first of its rows
+  above gives flat setup at SS and the detailed route's hold; the second the top's sign-off.
 - f1100_trial.rst: the 1.1 GHz grade's trial through clock tree and repair, its path classes
   and the gate. Its rows above give the repair stage's own summary, within 0.8 ps of the
   path-class reports.

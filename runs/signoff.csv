@@ -128,20 +128,21 @@ fib_top,bench_gap_move_misses,0
 fib_top,bench_latency_cycles,13
 fib_top,bench_lookups_per_kcycle,817
 fib_top,bench_one_bank_lookups_per_kcycle,500
-fib_top,cell_area_um2,937.902
+fib_top,cell_area_um2,969.191
 fib_top,core_area_um2,73853.2
 fib_top,die_area_um2,74928.4
 fib_top,die_aspect_ratio,1.61404
-fib_top,excepted_endpoints,428
-fib_top,exceptions,8
-fib_top,hold_slack_ns,0.016141
+fib_top,excepted_endpoints,452
+fib_top,exceptions,10
+fib_top,hold_slack_ns,0.017043
 fib_top,max_delays_ns,1
+fib_top,multicycles,19
 fib_top,period_ns,1
-fib_top,power_mw,194.705
-fib_top,setup_slack_ns,0.030316
+fib_top,power_mw,194.75
+fib_top,setup_slack_ns,0.025804
 fib_top,synth_cells,3798
 fib_top,timed_endpoints,7568
-fib_top,wire_length_um,69059.6
+fib_top,wire_length_um,69237.6
 fib_top_f1100,bench_burst_lookups_per_kcycle,610
 fib_top_f1100,bench_burst_max_latency,46
 fib_top_f1100,bench_gap_first_held_offset,-1
@@ -173,20 +174,21 @@ fib_top_revb,bench_lookups_per_kcycle,817
 fib_top_revb,bench_one_bank_lookups_per_kcycle,500
 fib_top_revb,bench_replayed_lookups,16
 fib_top_revb,bench_unfenced_move_misses,0
-fib_top_revb,cell_area_um2,937.902
+fib_top_revb,cell_area_um2,969.191
 fib_top_revb,core_area_um2,73853.2
 fib_top_revb,die_area_um2,74928.4
 fib_top_revb,die_aspect_ratio,1.61404
-fib_top_revb,excepted_endpoints,428
-fib_top_revb,exceptions,8
-fib_top_revb,hold_slack_ns,0.016141
+fib_top_revb,excepted_endpoints,452
+fib_top_revb,exceptions,10
+fib_top_revb,hold_slack_ns,0.017043
 fib_top_revb,max_delays_ns,1
+fib_top_revb,multicycles,19
 fib_top_revb,period_ns,1
-fib_top_revb,power_mw,194.738
-fib_top_revb,setup_slack_ns,0.031119
+fib_top_revb,power_mw,194.782
+fib_top_revb,setup_slack_ns,0.025804
 fib_top_revb,synth_cells,3798
 fib_top_revb,timed_endpoints,7568
-fib_top_revb,wire_length_um,69059.6
+fib_top_revb,wire_length_um,69237.6
 fib_top_revc,bench_burst_lookups_per_kcycle,610
 fib_top_revc,bench_burst_max_latency,46
 fib_top_revc,bench_gap_first_held_offset,-1

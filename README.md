@@ -13,11 +13,17 @@ specification is in doc/ (start at doc/index.rst).
 
 ## State
 
-One `make signoff` from an empty build folder on this machine (2026-12-29, started at commit
-65fdfb6; the own-check sets ran at 81f9e1c, whose changes touch only their output) built every
-configuration of both grades, and each passes `signoff run --record` (SIGNOFF PASS). The call
-fails: flat timing of the 1.0 GHz top misses setup at SS on scan_in[3] into bank 1, by 19.9 ps
-in the base and 18.5 ps in revision B (Open items and known weaknesses). main carries the port-ready
+Each of the ten configurations passes `signoff run --record` (SIGNOFF PASS), and the three
+own-check sets pass. The partitions and the grade's configurations come from one `make
+signoff` from an empty build folder on this machine (2026-12-29, started at commit 65fdfb6),
+which failed on flat timing of the 1.0 GHz top alone; the base bank's and dispatch's runs were
+repeated on 2026-12-30, with the same figures, after make had streamed their GDS again. The 1.0 GHz tops (fib_top and fib_top_revb) were then mended at commit
+17006d4: their constraints give the paths from scan_in the grade's func-mode multicycle with
+its proof, and their repair puts a repeater on every top wire over 60 um. Both tops were laid
+out again on that build's partitions and signed off, and every check of `make own-checks`
+passes, flat timing of both revisions included (2026-12-30; runs/closure_runs.rst, Scan
+inputs of the 1.0 GHz top). No `make signoff` from an empty build folder has been run since
+the mend. main carries the port-ready
 repair (commit 2eb79c7): the request and update ports are not ready from the 3rd core_clk
 edge after core_rst_n falls, one edge before the port logic behind them takes its reset
 (specification, Resets).
@@ -44,8 +50,12 @@ Release 3.0, with the grade's spare cells and revision C, is in development.
 
 Every figure comes from one `make signoff` call on this machine, from an empty build folder,
 started at commit 65fdfb6 at 16:44 UTC on 2026-12-29 (six threads a stage, three targets side
-by side). The own-check sets of that call ran at commit 81f9e1c, which changes only what the
-planted spare cases print. The figures are read from the sign-off reports
+by side), but those of the 1.0 GHz tops. The own-check sets of that call ran at commit 81f9e1c,
+which changes only what the planted spare cases print. The 1.0 GHz tops' figures (the top's
+own figures, flat timing and the stack IR analysis in the base and revision B columns) come
+from their layouts of commit 17006d4, built on 2026-12-30 in the same build folder on that
+call's partitions, with their sign-off runs and `make own-checks`' checks run one by one (runs/closure_runs.rst, Scan
+inputs of the 1.0 GHz top). The figures are read from the sign-off reports
 (build/signoff/NAME/report.json, with their recorded figures in runs/signoff.csv), from the
 own-check sets of the same call and from the flow's logs and reports where the run column
 names them. make handoff and make hold-buffers-top are outside make signoff and were not run
@@ -53,10 +63,10 @@ on this build.
 
 The base bank, base dispatch and revision B bank of this build have the same netlists and
 parasitics as the development build of 2026-12-28 (the bank's synthesis netlist and final DEF
-have release 2.1's SHA-256 sums), and their figures are unchanged. The grade's dispatch, both
-tops and so every top configuration differ: the development build, also from an empty folder
-at six threads, gave other detailed routes of these levels (the git history of
-runs/signoff.csv holds its figures).
+have release 2.1's SHA-256 sums), and their figures are unchanged. The grade's dispatch and
+the tops differ from that development build, which was laid out across several commits (the
+git history of runs/signoff.csv holds its figures). Laid out again from the same files, the
+base top repeated the clean build's layout exactly (runs/closure_runs.rst).
 
 Timing is at the sign-off corners with 5% derates. Paths through the SRAM rest on its
 typical-only view, derated by 10%, and are estimates. Each level is timed by its own run, the
@@ -67,18 +77,18 @@ period of 909 ps (specification, 1.1 GHz grade).
 
 | target | specification | 1.0 GHz, base | 1.0 GHz, revision B | 1.1 GHz grade | 1.1 GHz, revision C | run |
 |---|---|---|---|---|---|---|
-| setup at SS, func | no negative slack (Sign-off targets) | bank +133.0 ps, dispatch +48.6 ps, top +30.3 ps (scan_in[3] to bank 1's scan_in[1]); **flat -19.9 ps, a miss** (scan_in[3] to u_bank1/u_queue.input_key[99] SI) | bank +138.4 ps, top +31.1 ps; **flat -18.5 ps, a miss** (the same path) | bank +103.2 ps, dispatch +38.5 ps, top +10.0 ps (scan_out[3]); flat +12.3 ps (upd_key[26]) | bank +103.2 ps, top +10.0 ps; flat +13.3 ps | sign-off runs; make flat-timing, flat-timing-revb, flat-timing-f1100, flat-timing-revc |
-| setup at TT, flat | no negative slack (Sign-off targets) | +93.3 ps | +94.1 ps | +110.7 ps | +111.3 ps | flat timing |
-| hold, every corner | no negative slack (Sign-off targets) | worst at FF: bank +3.7 ps, dispatch +10.4 ps, top +16.1 ps; flat +3.7 ps (inside a bank) | bank +3.7 ps, top +16.1 ps; flat +3.7 ps | bank +6.6 ps, dispatch +12.8 ps, top +10.8 ps; flat +6.6 ps (inside a bank) | bank +6.6 ps, top +10.8 ps; flat +6.6 ps | sign-off runs; flat timing |
-| shift mode | no negative slack (Clocks and modes) | setup at SS: bank +6.65 ns, dispatch +6.57 ns, top +0.41 ns; hold as in func | bank +6.66 ns, top +0.41 ns | bank +6.67 ns, dispatch +6.63 ns, top +0.33 ns | bank +6.67 ns, top +0.33 ns | sign-off runs |
+| setup at SS, func | no negative slack (Sign-off targets) | bank +133.0 ps, dispatch +48.6 ps, top +25.8 ps (rsp_ready to the result port's clock gate); flat +24.8 ps (the same path) | bank +138.4 ps, top +25.8 ps; flat +25.5 ps | bank +103.2 ps, dispatch +38.5 ps, top +10.0 ps (scan_out[3]); flat +12.3 ps (upd_key[26]) | bank +103.2 ps, top +10.0 ps; flat +13.3 ps | sign-off runs; make flat-timing, flat-timing-revb, flat-timing-f1100, flat-timing-revc |
+| setup at TT, flat | no negative slack (Sign-off targets) | +146.9 ps | +148.0 ps | +110.7 ps | +111.3 ps | flat timing |
+| hold, every corner | no negative slack (Sign-off targets) | worst at FF: bank +3.7 ps, dispatch +10.4 ps, top +17.0 ps; flat +3.7 ps (inside a bank) | bank +3.7 ps, top +17.0 ps; flat +3.7 ps | bank +6.6 ps, dispatch +12.8 ps, top +10.8 ps; flat +6.6 ps (inside a bank) | bank +6.6 ps, top +10.8 ps; flat +6.6 ps | sign-off runs; flat timing |
+| shift mode | no negative slack (Clocks and modes) | setup at SS: bank +6.65 ns, dispatch +6.57 ns, top +0.39 ns; hold as in func | bank +6.66 ns, top +0.39 ns | bank +6.67 ns, dispatch +6.63 ns, top +0.33 ns | bank +6.67 ns, top +0.33 ns | sign-off runs |
 | partition internal latency | 300 +/- 15 ps at SS, skew under 40 ps (Clocking) | bank 299.1 ps, skew 30.2 ps; dispatch 298.2 ps, skew 22.8 ps | bank 299.3 ps, skew 30.3 ps | bank 298.6 ps, skew 29.3 ps; dispatch 297.5 ps, skew 26.1 ps | bank 298.6 ps, skew 29.2 ps | sign-off runs (clock_latency_ns, clock_skew_ns) |
-| top's own register skew, routed | within the 30 ps share of the trunk and the top's registers (Clocking) | 13.8 ps at SS, 22.9 ps at FF | the base top's tree | 18.5 ps at SS, 18.4 ps at FF | the grade top's tree | build/fib_top/logs/final.log, build/fib_top_f1100/logs/final.log |
-| port budget reference | the top's and the flat run's within 5 ps (Clocking) | +4.0 ps (SS), +0.2 (TT), -4.0 (FF) | +3.9 ps (SS), +0.0 (TT), -4.1 (FF) | -1.2 ps (SS), -1.6 (TT), -2.9 (FF) | -1.2 ps (SS), -1.6 (TT), -2.9 (FF) | flat timing |
+| top's own register skew, routed | within the 30 ps share of the trunk and the top's registers (Clocking) | 13.7 ps at SS, 22.3 ps at FF | the base top's tree | 18.5 ps at SS, 18.4 ps at FF | the grade top's tree | build/fib_top/logs/final.log, build/fib_top_f1100/logs/final.log |
+| port budget reference | the top's and the flat run's within 5 ps (Clocking) | +2.8 ps (SS), +0.8 (TT), -2.7 (FF) | +2.7 ps (SS), +0.6 (TT), -2.8 (FF) | -1.2 ps (SS), -1.6 (TT), -2.9 (FF) | -1.2 ps (SS), -1.6 (TT), -2.9 (FF) | flat timing |
 | SRAM clocks | 0 to 100 ps before their input flops (Clocking) | 18.7 to 59.3 ps early at SS and FF | the base bank's tree, frozen | 9.3 to 69.3 ps early at SS and FF | the grade bank's tree, frozen | build/fib_bank/reports/final_clock.rpt, build/fib_bank_f1100/reports/final_clock.rpt |
-| clock insertion, flat | at most 595 ps (Clocking) | 491.3 ps (SS), 383.7 (TT), 326.4 (FF) | 491.2 ps (SS), 383.7 (TT), 326.4 (FF) | 486.0 ps (SS), 378.1 (TT), 321.3 (FF) | 486.0 ps (SS), 378.1 (TT), 321.3 (FF) | flat timing |
-| clock skew, flat | at most 100 ps (Clocking) | 31.1 ps (SS), 31.2 (TT), 34.7 (FF) | 31.2 ps (SS), 31.6 (TT), 35.1 (FF) | 31.0 ps (SS), 25.1 (TT), 27.8 (FF) | 31.0 ps (SS), 25.1 (TT), 27.8 (FF) | flat timing |
+| clock insertion, flat | at most 595 ps (Clocking) | 490.4 ps (SS), 382.3 (TT), 325.9 (FF) | 490.3 ps (SS), 382.3 (TT), 325.9 (FF) | 486.0 ps (SS), 378.1 (TT), 321.3 (FF) | 486.0 ps (SS), 378.1 (TT), 321.3 (FF) | flat timing |
+| clock skew, flat | at most 100 ps (Clocking) | 32.9 ps (SS), 30.3 (TT), 34.8 (FF) | 33.0 ps (SS), 30.7 (TT), 35.1 (FF) | 31.0 ps (SS), 25.1 (TT), 27.8 (FF) | 31.0 ps (SS), 25.1 (TT), 27.8 (FF) | flat timing |
 | SRAM input hold | no negative slack (Clocking) | +8.6 ps at FF, +59.5 at SS | +12.2 ps at FF, +67.1 at SS | +13.0 ps at FF, +75.6 at SS | +12.9 ps at FF, +75.6 at SS | flat timing |
-| port budgets | req 400, rsp 450, upd 550 ps, ring 5 ns (interface, Top ports) | met in the top's run; in flat timing met but for scan_in[3] (setup above); hold from the input ports +16.9 ps at FF, flat | met in the top's run, flat as the base; input hold +16.0 ps at FF, flat | met in the top's run (update inputs +18.8 ps at SS) and in flat timing (input hold +17.7 ps at FF); scan inputs under their func-mode multicycle | met; input hold +17.9 ps at FF, flat | sign-off run of the top; flat timing |
+| port budgets | req 400, rsp 450, upd 550 ps, ring 5 ns (interface, Top ports) | met in the top's run and in flat timing, scan inputs under their func-mode multicycle; hold from the input ports +16.7 ps at FF, flat | met in the top's run and flat; input hold +17.0 ps at FF, flat | met in the top's run (update inputs +18.8 ps at SS) and in flat timing (input hold +17.7 ps at FF); scan inputs under their func-mode multicycle | met; input hold +17.9 ps at FF, flat | sign-off run of the top; flat timing |
 | top views against flat timing | setup and hold within 0.01 ps, clock-to-output within each output's tolerance, insertion within 0.01 ps (Top timing views) | not run on this build (make handoff is outside make signoff) | not run | not run | not run | make handoff (build/handoff_work/views_REVISION) |
 | throughput | at least 500 lookups per 1,000 cycles (Throughput) | 817 | 817 | 817 | 817 | bench test=workload, in each top's sign-off |
 | latency without conflicts | at most 18 cycles (Pipeline and latency) | 13 | 13 | 13 | 13 | bench test=workload |
@@ -88,13 +98,13 @@ period of 909 ps (specification, 1.1 GHz grade).
 | revision C's word check | reserved bits 31:27 make a word bad (Revision C) | | | | bench-revc and bench-revc-netlist pass (parity_cases, reserved_bits, clean_words); compare cycle +216.5 ps at SS (+347.9 ps in the grade's bank) | make bench-revc, bench-revc-netlist, revc-compare-path |
 | spare cells | every cell within 20 um of a complete cluster (Spare cells) | | | bank 682 in 31 clusters (2.87%), farthest cell 17.7 um; dispatch 726 in 33 (2.34%), 18.3 um; top 792 in 36, 17.3 um | the grade bank's spares, 8 of them taken | make spare-cells-bank-f1100, spare-cells-dispatch-f1100, spare-cells-top-f1100 |
 | equivalence | final netlist equal to the RTL (Sign-off targets) | every level (equiv, rtl), with scan_en at 0 | bank equal to the patched RTL and its resynthesized netlist | every level, to the grade's RTL | bank equal to revision C's RTL and its resynthesized netlist | sign-off runs |
-| SLVT share | at most 25% per level (Threshold voltage) | bank 8.66%, dispatch 14.12%, top 5.42% | bank 8.95% | bank 8.35%, dispatch 13.87%, top 6.15% | not run (the grade bank's cells) | scripts/vt_share.py on the final netlists |
+| SLVT share | at most 25% per level (Threshold voltage) | bank 8.66%, dispatch 14.12%, top 6.72% | bank 8.95% | bank 8.35%, dispatch 13.87%, top 6.15% | not run (the grade bank's cells) | scripts/vt_share.py on the final netlists |
 | utilization, routed | bank 53%, dispatch 52% (Frozen outlines), without spares (Spare cells) | bank 53.5%, dispatch 52.9% | bank 53.6% | bank 53.9%, dispatch 51.9% | not run (the grade bank's placement) | scripts/check_floorplan.py |
 | die area | bank 13,620, dispatch 8,480, top 75,300 um2 at most (Frozen outlines); the grade's partitions follow their cell area (Floorplan at 909 ps) | bank 143.100 x 94.776 um (13,562.4 um2), dispatch 41.364 x 201.528 um (8,336.0 um2), top 74,928.4 um2 | the same outlines | bank 13,562.4 um2, dispatch 41.688 x 201.528 um (8,401.3 um2), top 75,021.4 um2 | the grade's outlines | sign-off runs (goals) |
 | top outline | aspect 1.55 to 1.65, channels at most 12 um (Frozen outlines) | 347.760 x 215.460 um, 1.614:1; widest channel 11.976 um | the same | 348.192 x 215.460 um, 1.616:1; widest channel 11.976 um | the same | sign-off runs; scripts/check_floorplan.py |
 | static IR drop, per level | 2% at the top, 1% in each partition (Power) | bank 0.56% VDD and 0.57% VSS, dispatch 0.19% and 0.22%, top 1.54% and 1.51% | bank 0.56% and 0.57%, top 1.54% and 1.51% | bank 0.63% and 0.59%, dispatch 0.30% and 0.24%, top 1.58% and 1.56% | bank 0.63% and 0.59%, top 1.58% and 1.56% | sign-off runs |
 | static IR drop, whole stack | 3% per rail (Power) | 0.757% VDD (top's grid 0.79 mV, bank's 4.51 mV), 0.676% VSS | 0.757% VDD, 0.674% VSS | 0.744% VDD, 0.664% VSS | 0.744% VDD, 0.664% VSS | make stack-ir, stack-ir-revb, stack-ir-f1100, stack-ir-revc |
-| power (workload) | SRAMs at 6 mW (Power) | bank 47.08 mW each, dispatch 5.05 mW, top 194.71 mW with its partitions | bank 47.09 mW, top 194.74 mW | bank 48.78 mW each, dispatch 5.51 mW, top 203.53 mW | bank 48.78 mW, top 203.54 mW | sign-off runs |
+| power (workload) | SRAMs at 6 mW (Power) | bank 47.08 mW each, dispatch 5.05 mW, top 194.75 mW with its partitions | bank 47.09 mW, top 194.78 mW | bank 48.78 mW each, dispatch 5.51 mW, top 203.53 mW | bank 48.78 mW, top 203.54 mW | sign-off runs |
 | DRC, LVS | clean (Sign-off targets) | clean at every level, 0 router violations (LVS traces metal to cell pins, as the kit has no deck) | clean | clean | clean | sign-off runs |
 | scan | chains on every level, one clock each (Scan) | 12 chains, 26,562 flops, every chain shifts in simulation | the bank's 2 chains shift | 12 chains, 26,570 flops, every chain shifts; spare flops on no chain | the bank's 2 chains shift | make scan-shift, scan-shift-bank-revb, scan-shift-top-f1100, scan-shift-bank-revc |
 | reset | no control output unknown after reset (Sign-off targets) | passes on the RTL and the final netlists, in both reset orders | not run (revision B adds no flop and no reset) | passes on the grade's RTL and final netlists | not run (revision C adds no flop) | make reset-sim, reset-sim-netlist, reset-sim-f1100, reset-sim-netlist-f1100 |
@@ -111,10 +121,10 @@ Cells per level, sign-off's count (no taps, fill, decap or macros; spares includ
 | fib_bank_revc | 11,715 (revision C's RTL, synthesized for the equivalence check) | the grade bank's 16,723 | the grade bank's 682 |
 | fib_dispatch | 21,641 | 26,417 | |
 | fib_dispatch_f1100 | 21,403 | 26,118 | 726 |
-| fib_top (own cells) | 3,798 | 6,823 | |
+| fib_top (own cells) | 3,798 | 7,082 | |
 | fib_top_f1100 (own cells) | 4,084 | 8,444 | 792 |
 
-The whole engine has 95,888 routed cells in the 1.0 GHz base (4 x 15,662 + 26,417 + 6,823)
+The whole engine has 96,147 routed cells in the 1.0 GHz base (4 x 15,662 + 26,417 + 7,082)
 and 101,454 in the grade (4 x 16,723 + 26,118 + 8,444), of which 4,246 are spares.
 Utilization is standard-cell area, taps and the clock tree included, over the core less the
 SRAMs (scripts/check_floorplan.py on build/LEVEL/final.odb). Sign-off's utilisation_pct counts
@@ -143,21 +153,29 @@ the path class that calls for each:
 | fib_result_buffer | selects the result port's skid buffer with READY_IS_PIN | rsp_ready |
 | fib_dispatch | rst_n registered at the pin and spread through seven replicated region flops | the rst_n pin through the dispatch's reset fan-out |
 
+Every top, at 1.0 GHz and in the grade, carries two settings for its scan inputs and long
+wires:
+
+- in func mode, a multicycle of 10 for setup and 9 for hold on the paths from the scan_in
+  ports (flow/fib_top/fib_top.sdc, flow/fib_top_f1100/fib_top_f1100.sdc). scan_en is held
+  low in func mode, so no scan flop samples SI. The proof is each configuration's
+  equivalence check, which compares with scan_en at 0, and the own checks scan-in-reach,
+  scan-in-reach-revb and scan-in-reach-f1100, which trace each scan_in bit in the final
+  netlists to buffers and one SI pin and were seen to fail on a netlist with a bit wired to a
+  D pin (runs/checks_seen_failing.rst). The ports stay clocked, so sign-off still judges
+  their 500 ps budget and their hold, and shift mode times the same paths in full. Flat
+  timing reads the top's constraints, so the exception holds there too;
+- repeaters on every top wire over 60 um (max_wire_length in the top's settings).
+
 The grade's flow adds these settings to the 1.0 GHz flow's:
 
 - delay in front of a clock gate whose leaves are all early (hoist_gate_delay, the dispatch)
   and a 100 ps repair margin (setup_repair_margin, the dispatch and the top);
-- in func mode, a multicycle of 10 for setup and 9 for hold on the paths from the scan_in
-  ports, in the grade's three constraint files. scan_en is held low in func mode, so no scan
-  flop samples SI. The proof is each configuration's equivalence check, which compares with
-  scan_en at 0, and the own check scan-in-reach-f1100, which traces each scan_in bit in the
-  final netlists to buffers and one SI pin and was seen to fail on a netlist with a bit wired
-  to a D pin. The ports stay clocked, so sign-off still judges their 500 ps budget and their
-  hold, and shift mode times the same paths in full;
+- the scan_in multicycle in the constraints of the grade's bank and dispatch too (the 1.0
+  GHz partitions time their scan_in in one cycle against their own budgets);
 - on the routed top, flavour trades on the port paths under hold and setup guards
   (flow/fib_top_f1100/final_eco.tcl), and a request hold budget 25 ps beyond sign-off's in
   the top's flow (specification, Closing the flat timing);
-- repeaters on every top wire over 60 um (max_wire_length);
 - removal of buffers that stitching leaves without a load in the dispatch
   (remove_unloaded_scan_buffers);
 - spare cell clusters in every level, seeded at detailed placement (flow/common/spares.tcl;
@@ -217,7 +235,7 @@ machine; `make signoff` of the ten configurations with their own checks took 5 h
 | `make build/fib_bank_revb/final.gds` | revision B of the bank: patched RTL synthesized, the changed register cones found and copied into the routed base bank, ECO routing, GDS |
 | `make build/fib_bank_revc/final.gds` | revision C of the bank: the edit mapped onto the grade bank's spares, metal-only routing, GDS |
 | `make signoff` | every level of both grades and all revisions to GDS, `signoff run --record` on each of the ten configurations into build/signoff/NAME, then `make own-checks`, `make own-checks-f1100` and `make own-checks-revc`; it fails when any of them fails, and its last line names each part that failed (the sign-off targets that make did not remake, read from make's own error lines in build/signoff/make_signoff.log, and each failed own-check set, whose own last line names its checks) |
-| `make own-checks` | the project's own checks of the 1.0 GHz grade: floorplan and utilization on the routed databases, SLVT share, scan shift simulation of every chain, four-state reset simulation, flat timing and the stack IR analysis of each revision |
+| `make own-checks` | the project's own checks of the 1.0 GHz grade: floorplan and utilization on the routed databases, SLVT share, scan shift simulation of every chain, four-state reset simulation, scan-in reach, flat timing and the stack IR analysis of each revision |
 | `make own-checks-f1100` | the grade's own checks: those of `make own-checks`, scan-in reach, the spare cells of each level and the planted cases that the spare checks must fail |
 | `make own-checks-revc` | revision C's bench on RTL and netlists, flat timing, scan shift of its bank, stack IR, the mask change list and the compare cycle |
 | `make stack-ir`, `make stack-ir-revb` | static IR drop of the whole stack per rail, every partition's grid and cells in place, fed from the bumps (needs the sign-off runs' power) |
@@ -260,24 +278,35 @@ machine; `make signoff` of the ten configurations with their own checks took 5 h
 
 ## Open items and known weaknesses
 
-- **Miss: flat timing of the 1.0 GHz top at SS.** make flat-timing gives -19.9 ps of setup at
-  SS (base) and make flat-timing-revb -18.5 ps, both on scan_in[3] through the top's buffer
-  wire511 into bank 1's scan_in[1] pin and its hold buffers to u_queue.input_key[99]'s SI pin.
-  TT and FF pass, and so does every other flat figure (Targets and measured results). make
-  signoff fails on these two checks, with every sign-off run passing. The top's own sign-off
-  run, which times the bank by its Liberty view, gives the same path +30.3 ps: the top's net
-  from wire511 (18.8 fF) reaches the bank pin with a 121 ps transition, and the bank view's
-  setup for that pin, at that transition, is 50 ps looser than flat timing through the bank's
-  clock tree, wires and hold buffers. The development build of 2026-12-28, from an empty folder at six threads
-  as well, routed the top otherwise (detailed route +38.8 ps against +39.9 ps here, global
-  route equal) and gave this path +11.4 ps in flat timing. So the top's detailed route does
-  not repeat from one clean build to the next, and the base top's scan_in paths have no margin
-  for it. Not tried here: a repeater on such top wires, as the grade's max_wire_length rule
-  gives its top, or the grade's func-mode multicycle from scan_in with its proof carried to
-  the base constraints; either needs new base top layouts and their sign-off.
+- No `make signoff` from an empty build folder has been run since the 1.0 GHz tops were
+  mended (commit 17006d4). Their layouts, sign-off runs and own checks were run in the
+  development build on the partitions of the clean build of 2026-12-29, whose inputs did not
+  change; the call from an empty folder takes about 5 h 20 min and did not fit in the same
+  session.
+- The 1.0 GHz tops' repeater rule (max_wire_length 60) costs flat setup margin on three
+  classes against the same top without it, whose layout was laid out and timed flat in the
+  same session: rsp_ready into the result port's clock gate +24.8 ps against +42.9 ps, bank
+  1's scan_out path +55.2 ps against +151.9 ps, and the top's registers into bank 1 +84.3 ps
+  against +197.0 ps, all at SS. It was kept because it is the second half of the cause named
+  for the miss, and its layout's reference offset is the better one (+2.8 / -2.7 ps against
+  +4.0 / -4.0 ps). The rsp_ready path is the smallest setup margin of the 1.0 GHz top, in its
+  own run and in flat timing.
+- The rule does not give the partition pins fast edges: in the routed base top, 246 of the
+  partitions' 1,193 data inputs see more than 60 ps of transition at SS (338 without the
+  rule), up to 311 ps (bank 1's rst_n) and about 230 ps on some of the dispatch's req_key
+  pins. A partition's view reads a slow edge more loosely than flat timing does (50 ps on
+  the scan input that failed), so the top's own run is not a bound for such paths; flat
+  timing is, and their flat margins are 84 ps and more.
+- In a checkout newer than its build folder, make redoes the rules that go by file dates
+  rather than by the stamps of their inputs' content: the partitions' views and GDS, the
+  revision B bank's synthesis and ECO, and the grade's and revision C's patched sources. The
+  results have the same content, but flow/common/stream.py writes KLayout's time stamps into
+  each GDS, so a partition streamed again no longer has the GDS that its sign-off run judged,
+  and the top's levels check fails until the partition's run is repeated (seen on
+  2026-12-30; runs/closure_runs.rst). A build from an empty folder is not affected.
 - No release run has been made with the port-ready repair, and `--release` has not been run.
-- The base top's flat reference offset stands 1 ps inside the 5 ps limit at SS and at FF
-  (+4.0 / -4.0 ps; revision B +3.9 / -4.1 ps). The top's final stage trims its register tree
+- The base top's flat reference offset stands 2.2 ps inside the 5 ps limit at SS and at FF
+  (+2.8 / -2.7 ps; revision B +2.7 / -2.8 ps). The top's final stage trims its register tree
   toward flat timing's reference (flow/fib_top/clock_balance.tcl), but a flavour step on the
   routed tree moves SS 2 to 4 times as much as FF, so the trim cannot bring both corners
   nearer the partitions' mean. That needs a tree whose ratio of SS to FF delay is nearer the
